@@ -1,0 +1,402 @@
+Harriero-SRN design plan
+========================
+
+Harriero-SRN renames the six segment registers of the two hardware threads
+of an x86 server core. A segment load allocates a pool entry, the fill
+writes the unpacked descriptor into all copies of the pool, and seven
+translation ports each read their own copy to turn an offset into a linear
+address without waiting for the load to retire. Address generation therefore
+uses the speculative descriptor and does not serialize on a segment load.
+
+The block is one flat level, ``srn``, in ASAP7 at 1.05 GHz (952 ps). It sits
+in a strip between the rename block to the north and the load-store unit to
+the south, and the reorder buffer (ROB) reaches it from the west. Everything
+seen at the pins, cycle by cycle, is in the Harriero-SRN interface
+specification. This plan covers how the block is built. Figures marked as
+estimates come from the plan's counts, and the measured figures are kept
+in runs/, which holds the table of runs and a record of each run that
+decided something.
+
+The requirements set these figures, and the bench's workload run
+measures them.
+
+=============================  ===========
+work                           figure
+=============================  ===========
+map lookups                    8
+allocations                    2
+fills                          2
+translations                   7
+translation latency            5 cycles
+=============================  ===========
+
+Units and pipeline
+------------------
+
+Inputs are registered in their first cycle and outputs are driven by
+registers. "After the input register" below means the cycle after a
+transfer is at the pins.
+
+======================  ====================================  ==================================================
+unit                    contents                              timing
+======================  ====================================  ==================================================
+``srn_entry_state``     one ``srn_entry`` per entry, each     count updated one cycle after the input registers,
+                        with a 9-bit count, ready, filled,    from eight raises and sixteen lowerings (eight
+                        allocated, released, owner thread     retire, eight squash)
+``srn_free_list``       a free vector per bank, two           candidates registered a cycle ahead
+                        candidates per bank, reserves,
+                        waiting marks
+``srn_rename``          2 x 6 speculative and 2 x 6           group lookup with in-group bypass and ready bit,
+                        committed map registers, flat bits    one cycle after the input registers
+``srn_checkpoint``      one ``srn_ckpt_ram`` (64x64) per      written the cycle after the group, and a restore
+                        thread                                reads in r+1 and writes the map at the end of r+2
+``srn_fill``            unpack, checks, write register        input register, checks, write register, macro
+                                                              write
+``srn_port`` (x7)       four ``srn_pool_ram``, adder, limit   five cycles, fixed, never stalled
+                        and attribute checks
+``srn_config``          reserves, flat bits, status counters  packet decoded in the rename input stage
+wrappers                ``srn_pool_ram``, ``srn_ckpt_ram``,   SRAMs and clock gates sit behind these
+                        ``srn_clock_gate``
+======================  ====================================  ==================================================
+
+A translation request at the pins in cycle c is registered at the end of c.
+In c+1 the port selects the bank and sends the read address to its four
+macros. In c+2 the macro data arrives, goes through the bank mux and is
+registered. In c+3 the port adds base and offset, forms the end offset and
+compares it with the limit and the attributes. In c+4 the fault priority is
+resolved into the output register, and the result is at the pins in c+5.
+
+The entry state is the largest unit and holds the critical loop. Each
+entry's count is raised by the uses that a group looks up and lowered by
+retire and squash lanes. Instead of decoding eight lookup pointers at each
+entry, the raises are taken from the thread's six map registers and the two
+allocation candidates, which between them hold every entry a group can
+name. Each entry matches at most one of these eight targets, and the
+target's lane count (0 to 8) is computed beside the map read. Retire and
+squash pointers are predecoded into two 4-to-16 one-hot fields between the
+pin and the input register and broadcast across the region. The count can
+be held in carry-save form, with its zero test moved into the free list's
+look-ahead cycle, so that no carry chain sits in the loop.
+
+An entry frees once it is released, its count is zero and its fill or
+cancel has arrived, as the interface specification (section Squash and
+restore) states. The free list keeps one free vector per bank and registers
+two distinct candidates per bank a cycle ahead. A two-load group gets one
+entry from each bank, and takes both from one bank only when the other bank
+has nothing to offer. A one-load group takes the bank that a toggle picks.
+The per-thread reserve follows the allocation model in Yankelevsky and
+Polychronopoulos, "α-Coral: A Multigrain, Multithreading Processor
+Architecture" (section 6.1, Dynamic resource allocation). A thread that
+cannot allocate is marked, and while it is marked the other thread cannot
+take the last R entries.
+
+Memories
+--------
+
+The pool has ENTRIES entries, 256 by default, and the requirements accept
+96 to 384. Each translation port reads its own copy of the pool. A copy is
+two words per entry, each word split into two banks.
+
+=====================  ===========  =========  ========================================
+kit macro              size (um)    count      holds
+=====================  ===========  =========  ========================================
+fakeregfile_128x64     8.36 x 33.6  28         pool, 7 ports x 2 words x 2 banks
+fakeregfile_64x64      8.36 x 28.0  2          checkpoints, one per thread
+=====================  ===========  =========  ========================================
+
+The base word is base[63:0]. The attribute word holds the limit after
+granularity scaling (32 bits), type, S, DPL, P, AVL, L, D/B, G, the fill's
+unusable mark and the selector, which is 61 bits. A checkpoint row holds
+the six entry indices of one thread's map, 48 bits at 256 entries and 54
+at 384.
+
+Bank b of a word holds the entries whose index has bit 0 equal to b, at
+row index[EW-1:1]. Fill lane b writes bank b only. A macro has 64 rows
+when ENTRIES is 128 or less and 128 rows above, and a bank of ENTRIES/2
+rows uses ceil(ENTRIES/2/rows) macros selected by the row's upper bits.
+
+=======  ==========  ===========  ===============  ==============
+ENTRIES  bank rows   macro        macros per bank  pool macros
+=======  ==========  ===========  ===============  ==============
+96       48          64x64        1                28
+128      64          64x64        1                28
+256      128         128x64       1                28
+258      129         128x64       2                56
+384      192         128x64       2                56
+=======  ==========  ===========  ===============  ==============
+
+Elaboration stops when ENTRIES is odd, outside 96 to 384, or gives a row
+that does not fit. Above 256 the floorplan script finds a slice's macros by
+query and places them in as many columns as the height allows. All macros
+get ``clk`` on both clock pins, the wrapper ties the write mask high, and
+the macros are not reset.
+
+Clocking
+--------
+
+There is one clock, ``clk``, in two modes.
+
+=====  ========  ============  ======================
+mode   period    ``scan_en``   use
+=====  ========  ============  ======================
+func   952 ps    held 0        normal operation
+shift  10 ns     held 1        scan shift at 100 MHz
+=====  ========  ============  ======================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
+with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Power and IR drop are
+taken at TT.
+
+Clock gates are ICG cells behind ``srn_clock_gate``, with their test enable
+on ``scan_en``. They gate groups of counters, the port pipelines, the fill
+registers and the status counters. The region's registered reset is ORed
+into each gate's enable, because a synchronous reset would otherwise not
+reach a gated register.
+
+Each macro clock pin is 25 fF, 50 fF per macro and 1.5 pF for all 30, which
+is too much load for a register leaf. After the register tree is built,
+each macro gets a leaf buffer that drives only its two clock pins. The
+buffer is fed from the parent of the nearest register leaf and sized so that
+the macro clock arrives at the mean register arrival at SS and at FF.
+
+======================================  ===========================
+target                                  value
+======================================  ===========================
+skew at the flops                       30 ps or less
+port registers against mean arrival     within 5% of the period
+                                        (47.6 ps)
+macro clock pins                        at the mean arrival
+======================================  ===========================
+
+Reset
+-----
+
+Reset is synchronous, because the kit's scan flops have no asynchronous
+reset. ``rst_n`` is registered at the pin and passes through a second
+register stage in each region (west and port), whose output the units take
+as their reset. The resulting timing of the ready outputs and the reset
+state are given in the interface specification, section Reset and ready
+outputs.
+
+Scan
+----
+
+Scan is full scan with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, with ``scan_en`` and all scan pins on the west edge.
+After the floorplan all flops are swapped to the kit's scan flops. These
+have only a QN output, and the data is inverted at each flop of a chain.
+The chains are stitched by location after the first global placement, at
+about 500 flops per chain (estimate, from about 8,000 flops).
+
+Floorplan
+---------
+
+The outline is a rectangle of about 5:1, set from 56% utilization of the
+synthesized cells plus macros. It is split into a west region and a port
+region, with macros flush with the north core edge.
+
+=======  =========  ==============================================================
+region   width      contents
+=======  =========  ==============================================================
+west     ~165 um    entry state, free list, rename map, configuration, the two
+                    checkpoint macros at its east end
+port     ~215 um    seven port slices in port order from west to east, fill
+                    logic in the middle
+=======  =========  ==============================================================
+
+In the west region the retire and squash registers sit at the west edge and
+the rename channel's pins and the map sit at the north edge above the
+counters. Keeping all 256 counters in one compact region limits the pointer
+broadcast to about 165 um.
+
+A port slice has two macro columns facing a channel of about 13 um. The
+west column holds the base word and is mirrored so that its pins face east.
+The east column holds the attribute word, unmirrored, with pins facing
+west. In each column bank 0 sits above bank 1, abutted. The two columns
+are 67.2 um tall, which leaves a band of about 9 um under the macros for
+the port's registers and pin buffers, directly above its own pins. The
+port's logic fills the channel. The slice of port 3, in the middle of the
+region, holds the fill logic and has a 19 um channel.
+
+=====================  ==================================  ========  ===========
+pins                   edge                                layer     count (256)
+=====================  ==================================  ========  ===========
+``rn_``                north, over the west region         M5        336
+``clk``, ``rst_n``     north, at the region boundary       M5        2
+``tp_``                south, each port under its slice    M5        1,044
+``fl_``                south, middle of the port region    M5        319
+``rt_``, ``sq_``       west                                M4        388
+``scan_``              west                                M4        33
+none                   east
+=====================  ==================================  ========  ===========
+
+The south edge is the most crowded. A port slice is 29.7 um wide and holds
+149 pins, and at two M5 tracks per pin (0.096 um) it has room for about
+300. The fill's 319 pins share the middle 52 um with port 3's, 469 pins
+against about 540 places.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the logic, M5 straps
+over the macros to reach their M4 supply pins, and M8 and M9 straps. The
+supply pins (VDD and VSS) are on M9.
+
+The grid is sized from the power density, not from defaults.
+
+=========================================  =================================
+quantity                                   value
+=========================================  =================================
+pool macros                                28 x 2.5 mW = 70 mW
+checkpoint macros                          2 x 1.5 mW = 3 mW
+all macros                                 73 mW
+logic (estimate)                           about as much again, 73 mW
+block (estimate)                           ~146 mW in 0.029 mm2, ~5 W/mm2
+supply current at TT 0.7 V (estimate)      ~210 mA
+limit                                      3% of the rail, 21 mV
+design target                              2.4%, 16.8 mV
+=========================================  =================================
+
+On the kit's M9 mesh a 50 um feed pitch read 2.7% drop at 1.6 W/mm2. At
+fixed pitch the drop scales with the current density, which gives about
+8.5% here (2.7% x 5/1.6). For a given density the drop of a mesh fed at
+points scales roughly with the square of the pitch, so 2.4% needs a pitch
+of about 50 x sqrt(2.4/8.5), or 26 um. Over 380 x 76 um that is about 15 by
+3 feed points, each carrying about 5 mA. Feeds the size of a pad lower the
+drop near each feed and reach 2.4% at about 38 um. Both pitches are
+estimates.
+
+The physical flow derives the exact strap widths and feed pitch and checks
+them with the grid analysis on the floorplan database, fed only at the feed
+points, before the grid is frozen. Those feed points are the places where
+the core's grid reaches the block, and the Harriero-SRN integration notes
+give the rule for them.
+
+Sizes and margins
+-----------------
+
+All figures in this section are estimates from the plan and are
+re-measured at the first synthesis and placement (runs/).
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+About 8,000 flops at 0.36 um2 and 60,000 gates at 0.075 um2 come to about
+7,400 um2. We plan with 7,800 um2 to leave room for clock gates, taps and
+the buffers that placement adds.
+
+=======================================  ====================================
+quantity                                 value
+=======================================  ====================================
+cells                                    7,800 um2
+pool macros                              28 x 8.36 x 33.6 = 7,865 um2
+checkpoint macros                        2 x 8.36 x 28.0 = 468 um2
+core at 56%                              (7,800 + 8,333) / 0.56 = 28,800 um2
+core at 5:1                              sqrt(28,800 / 5) = 76 um high,
+                                         380 um wide
+west region                              165 um
+port region                              6 x 29.72 + 35.72 = 214 um
+=======================================  ====================================
+
+Counted bottom-up, the entries take about 4,740 um2 and the rest of the
+west region about 1,100 um2. The port region gets the remainder.
+
+======  ===========  ================  ===========  =====================
+region  cells (um2)  free area (um2)   utilization  with 8 to 24% growth
+======  ===========  ================  ===========  =====================
+west    5,840        12,072            48%          52 to 60%
+port    1,960        8,475             23%          25 to 29%
+======  ===========  ================  ===========  =====================
+
+The free area of the west region is 165 x 76 um less the checkpoint macros,
+and that of the port region is 215 x 76 um less the pool macros.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers. What is
+left of the 922 ps (952 ps less 30 ps setup uncertainty) covers the pin
+buffer, the wire and the register's setup.
+
+=========================  ==============  ====================
+interface                  budget (ps)     left (ps)
+=========================  ==============  ====================
+``rn_``                    380             542
+``tp_``                    430             492
+``fl_``                    475             447
+``rt_``, ``sq_``           520             402
+``rst_n``, scan            520             402
+=========================  ==============  ====================
+
+The retire and squash predecode is the only logic between pin and register,
+and it has the 402 ps left by its budget.
+
+Count-update loop
+~~~~~~~~~~~~~~~~~
+
+The count loop has 922 ps. After clock-to-output, setup and the 5% derate,
+roughly 800 ps of logic remains (estimate). A plain structure (decoded
+pointers broadcast across the region, three 8-input popcounts and a 9-bit
+add) comes to about
+1,050 ps derated at SS, and about 1,260 ps when the raises are taken from
+the lookup. The structure described under Units and pipeline removes the
+pointer decode, the lookup and the carry chain from the loop. Making all
+cells SLVT would not close the plain structure and would exceed the
+28% SLVT share. We confirm the loop with ``make trial``, which synthesizes and
+places the entry state and rename map alone at SS before the rest of the
+RTL is final (runs/).
+
+Macro read stage
+~~~~~~~~~~~~~~~~
+
+The macros give data 218 ps after the clock. They have only a typical
+view, and we derate them by 10%, to 240 ps. That leaves 682 ps of the
+922 ps for the bank mux, the short wire from the macro pins into the channel
+and the register's setup. In c+1 the read address must meet the macro's
+50 ps setup. The address comes from the port's input register in the
+same slice, at most about 70 um away.
+
+Channels and fill
+~~~~~~~~~~~~~~~~~
+
+A 13 um channel has 361 M3, 270 M5 and 203 M7 vertical tracks, about 790
+once the M5 supply straps are taken out. About 170 wires run the height of
+the channel (the offset up, the linear address and fault down, and the
+control), which is about a fifth of them.
+
+Each fill lane writes bank b of both words in all seven ports, 14 macros per
+lane. A lane's write bus is 64 base bits, 64 attribute bits, 7 address bits
+and a write enable. The two buses run east and west on M6 over their macro
+rows from the middle of the region and drop into each channel. No wire
+runs more than about 107 um. The 272 bus wires take about a quarter of the
+1,050 M6 tracks (0.064 um pitch) over the 67.2 um of macro rows. The write
+bus is registered at the end of f+1 and the macros write at the end of f+2,
+so the broadcast has a full cycle.
+
+Late change
+-----------
+
+The next stepping takes 64 KiB as the expand-down upper bound when D/B is
+clear (4 GiB otherwise). In this revision the bound is 4 GiB whatever the
+D/B bit, and first silicon handles the case with a microcode assist. The
+check sits in c+3 beside the macros. The D/B bit travels from the
+attribute macro through the bank mux into the c+2 register with the rest of
+the attribute word, and the c+3 compare takes it from there.
+
+The change adds, per port, a 16-input OR of bits 31:16 of the end offset
+gated by an expand-down segment with D/B clear, which is about ten cells per
+port and 70 in all (estimate). Macros, pins, clock tree and power grid stay
+frozen, and at most 200 instances may be added or moved. The floorplan
+keeps free sites beside each port's check in the channel so that the new
+cells are placed without moving their neighbours. Any new flop joins an
+existing clock leaf and scan chain. The change is made as an ECO script on
+the frozen database, with its RTL change kept as a patch in eco/, so that
+the base revision still rebuilds from the same checkout.
+
+Interface rules
+---------------
+
+The unit relies on the sender keeping the rules listed in the interface
+specification, section Rules for the sender, and the testbench asserts each
+of them on the stimulus it sends. The outcome wherever two requests meet on
+one entry or resource is given there in section Where requests meet.
