@@ -1,0 +1,161 @@
+# Harriero-SRN build
+#
+# Each stage is redone when the content of its inputs changes: a stage's
+# inputs are hashed into a .sum file that is rewritten only when the hash
+# differs, and the stage's outputs depend on that file.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+TOP := srn
+ENTRIES ?=
+BUILD := build/flow
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- kit
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+VT_LIST := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VT_LIST), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS := $(call kit_libs,SS) $(MACRO_LIBS)
+FF_LIBS := $(call kit_libs,FF) $(MACRO_LIBS)
+TT_LIBS := $(call kit_libs,TT) $(MACRO_LIBS)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS FF_LIBS TT_LIBS
+
+# ---------------------------------------------------------------- content sums
+
+# $(call content_sum,FILES,WORDS): rewrite $@ only when the files or words change
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------- synthesis
+
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+FUNC_SDC := constraints/srn_func.sdc
+SHIFT_SDC := constraints/srn_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/srn_ports.sdc
+SYNTH_PARAMETERS := $(if $(ENTRIES),ENTRIES=$(ENTRIES))
+
+$(BUILD)/synth/inputs.sum: FORCE
+	$(call content_sum,$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SS_LIBS))
+
+$(BUILD)/synth/srn.v: $(BUILD)/synth/inputs.sum
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH_CMD) > $(@D)/synth.log 2>&1
+
+.PHONY: synth
+synth: $(BUILD)/synth/srn.v
+
+# ---------------------------------------------------------------- layout
+
+FLOW_COMMON := flow/config.tcl $(SDC_FILES)
+export FUNC_SDC SHIFT_SDC
+
+# $(call stage,NAME,SCRIPT,PREVIOUS): NAME/srn.odb from PREVIOUS by SCRIPT
+define stage
+$(BUILD)/$(1)/inputs.sum: $(3) FORCE
+	$$(call content_sum,$(2) $(FLOW_COMMON) $(3),$(THREADS))
+
+$(BUILD)/$(1)/srn.odb: $(BUILD)/$(1)/inputs.sum
+	STAGE=$(1) BUILD=$(BUILD) INPUT=$(3) NETLIST=$(BUILD)/synth/srn.v \
+	    $$(PNR_CMD) -log $(BUILD)/$(1)/run.log $(2) > /dev/null
+endef
+
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/srn.v))
+$(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan/srn.odb))
+$(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/pdn/srn.odb))
+$(eval $(call stage,global,flow/place_global.tcl,$(BUILD)/scan/srn.odb))
+$(eval $(call stage,stitch,flow/scan_stitch.tcl,$(BUILD)/global/srn.odb))
+$(eval $(call stage,place,flow/place_detail.tcl,$(BUILD)/stitch/srn.odb))
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/srn.odb))
+$(eval $(call stage,groute,flow/route_global.tcl,$(BUILD)/cts/srn.odb))
+$(eval $(call stage,droute,flow/route_detail.tcl,$(BUILD)/groute/srn.odb))
+
+.PHONY: floorplan pdn place cts route check_floorplan
+floorplan: $(BUILD)/pdn/srn.odb
+pdn: $(BUILD)/pdn/srn.odb
+place: $(BUILD)/place/srn.odb check_floorplan
+cts: $(BUILD)/cts/srn.odb
+route: $(BUILD)/droute/srn.odb
+
+check_floorplan: $(BUILD)/place/srn.odb
+	BUILD=$(BUILD) INPUT=$< $(PNR_CMD) scripts/check_floorplan.tcl
+
+# Any layout script on a stage's database, e.g. make script SCRIPT=x.tcl INPUT=build/flow/place/srn.odb
+.PHONY: script
+script:
+	BUILD=$(BUILD) INPUT=$(INPUT) $(PNR_CMD) $(SCRIPT)
+
+# Picture of the placed layout
+$(BUILD)/place/srn.png: $(BUILD)/place/srn.odb flow/image.tcl
+	INPUT=$(BUILD)/place/srn.def OUTPUT=$@ $(VIEW_CMD) flow/image.tcl > $(BUILD)/place/image.log 2>&1
+
+.PHONY: image
+image: $(BUILD)/place/srn.png
+
+# ---------------------------------------------------------------- entry-state trial
+
+# The trial top wires the entry state to the rename map, with the neighbours' registers as ports. It lives in
+# the build area only, since it is not part of the design.
+TRIAL := $(BUILD)/trial
+TRIAL_TOP := $(TRIAL)/srn_trial.v
+TRIAL_RTL := rtl/srn_entry_state.v rtl/srn_entry.v rtl/srn_rename.v rtl/srn_clock_gate.v $(TRIAL_TOP)
+
+$(TRIAL)/synth/inputs.sum: FORCE
+	$(call content_sum,$(TRIAL_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(TRIAL)/synth/srn_trial.v: $(TRIAL)/synth/inputs.sum
+	SYNTH_OUT=$(@D) SYNTH_TOP=srn_trial SYNTH_RTL="$(TRIAL_RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH_CMD) > $(@D)/synth.log 2>&1
+
+$(TRIAL)/place/inputs.sum: $(TRIAL)/synth/srn_trial.v FORCE
+	$(call content_sum,$< flow/trial.tcl $(FLOW_COMMON),$(THREADS))
+
+$(TRIAL)/place/srn_trial.odb: $(TRIAL)/place/inputs.sum
+	STAGE=place BUILD=$(TRIAL) NETLIST=$(TRIAL)/synth/srn_trial.v $(PNR_CMD) -log $(@D)/run.log flow/trial.tcl > /dev/null
+
+.PHONY: trial
+trial: $(TRIAL)/place/srn_trial.odb
+
+# ---------------------------------------------------------------- bench
+
+# ---------------------------------------------------------------- sign-off
+
+# ---------------------------------------------------------------- model
+
+# ---------------------------------------------------------------- housekeeping
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- project targets
+
+-include mk/project.mk

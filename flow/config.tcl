@@ -1,0 +1,227 @@
+# Layout settings by stage
+
+# Run
+set build $::env(BUILD)
+set stage_name [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "check"}]
+set reports $build/$stage_name
+file mkdir $reports
+
+# Kit
+proc read_kit {{corner SS}} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    foreach lib $::env(${corner}_LIBS) { read_liberty $lib }
+}
+
+proc load_stage {{corner SS}} {
+    read_kit $corner
+    read_db $::env(INPUT)
+    read_sdc $::env(FUNC_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# The kit's scan flops have QN only, as the plain ones do, so D, CLK and QN carry over. The master cannot be
+# swapped in place since the pin counts differ, so each flop is made anew under its own name.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> edge size vt]} continue
+        set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_${vt}]
+        if {$scan_master eq "NULL"} { error "no scan flop for $master_name" }
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
+        [$scan_flop findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    return $swapped
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc save_stage {} {
+    global build stage_name
+    write_db $build/$stage_name/srn.odb
+    write_def $build/$stage_name/srn.def
+}
+
+# Floorplan
+set core_utilization 0.56
+set core_aspect 5.0
+set site asap7sc7p5t
+set row_height 0.270
+set core_margin 1.08
+set west_region_width 165.0
+set port_channel_width 13.0
+set fill_channel_width 19.0
+set register_band_height 8.91
+set macro_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN*_ASAP7*}
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Scan
+set scan_chains 16
+set scan_master_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Hierarchy that ties logic and macros to the port slices
+set pool_macro_pattern {gen_port\[(\d+)\]\.u_port\.u_(base|attr)_bank(\d)}
+set port_instance_pattern {^gen_port\[(\d+)\]}
+set fill_instance_pattern {^u_fill}
+
+# Regions: the west region up to the first pool macro, then one slice per port
+proc region_boxes {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_left [$core xMax]
+    set port_right [$core xMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+        set box [$inst getBBox]
+        set port_left [expr {min($port_left, [$box xMin])}]
+        set port_right [expr {max($port_right, [$box xMax])}]
+    }
+    return [list \
+        west [list [$core xMin] [$core yMin] $port_left [$core yMax]] \
+        port [list $port_left [$core yMin] $port_right [$core yMax]]]
+}
+
+# Cell area over free row area in each region; unplaced cells count by hierarchy
+proc report_regions {file} {
+    global port_instance_pattern fill_instance_pattern
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [region_boxes]
+    set rows {}
+    dict for {region box} $boxes {
+        lassign $box x0 y0 x1 y1
+        set free 0.0
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            set w [expr {min($x1, [$r xMax]) - max($x0, [$r xMin])}]
+            set h [expr {min($y1, [$r yMax]) - max($y0, [$r yMin])}]
+            if {$w > 0 && $h > 0} { set free [expr {$free + double($w) * $h}] }
+        }
+        dict set rows $region free [expr {$free / $dbu / $dbu}]
+        dict set rows $region cells 0.0
+        dict set rows $region count 0
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER}} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$inst isPlaced]} {
+            lassign [$inst getLocation] x y
+            set x [expr {$x + [$master getWidth] / 2}]
+            set region west
+            dict for {name box} $boxes { if {$x >= [lindex $box 0] && $x < [lindex $box 2]} { set region $name } }
+        } else {
+            set name [string map {\\ {}} [$inst getName]]
+            set region [expr {[regexp $port_instance_pattern $name] || [regexp $fill_instance_pattern $name] ? "port" : "west"}]
+        }
+        dict set rows $region cells [expr {[dict get $rows $region cells] + $area}]
+        dict set rows $region count [expr {[dict get $rows $region count] + 1}]
+    }
+    set out [open $file w]
+    puts $out [format "%-8s %10s %12s %12s %8s" region instances cell_um2 free_um2 util_pct]
+    dict for {region figures} $rows {
+        dict with figures {
+            puts $out [format "%-8s %10d %12.1f %12.1f %8.1f" $region $count $cells $free [expr {100.0 * $cells / $free}]]
+        }
+    }
+    close $out
+}
+
+# Power grid (um); M8 and M9 carry the feed, M5 and M6 spread it over the rows
+set rail_width 0.018
+set m5_width 0.120
+set m5_spacing 0.072
+set m5_pitch 5.400
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.400
+set m6_offset 0.513
+set m8_width 1.600
+set m8_pitch 5.400
+set m8_offset 2.100
+set m9_width 1.600
+set m9_pitch 5.400
+set m9_offset 2.100
+set top_spacing 1.000
+set feed_pitch_x 26.0
+set feed_pitch_y 26.0
+set supply_volts 0.70
+
+# The kit gives M8 and M9 no resistance. Take M7's 0.401 ohm a square, as sign-off does (kohm per um at the
+# layer's minimum width of 0.04 um).
+set top_layer_resistance {M8 1.003e-2 M9 1.003e-2}
+
+# Power estimate for the grid check before placement (W)
+set macro_power {fakeregfile_128x64 0.0025 fakeregfile_64x64 0.0015}
+set logic_power_estimate 0.073
+
+# Repair at placement: aim past zero for what the tree and the wires will take
+set placement_setup_margin 20
+
+# Free sites beside each port's expand-down limit check (upper end bits and the 4 GiB test), for the late change
+set late_change_pattern {^gen_port\[(\d+)\]\.u_port\.(check_above_4g|check_end\[(1[6-9]|2[0-9]|3[01])\])}
+set late_change_padding 10
+set late_change_window 6.0
+
+# Macros the design holds
+set expected_pool_macros 28
+set expected_checkpoint_macros 2
+
+# Both corners for the tree and hold repair: SS for setup, FF for hold
+proc load_corners {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    foreach lib $::env(SS_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FF_LIBS) { read_liberty -corner fast $lib }
+    read_db $::env(INPUT)
+    read_sdc $::env(FUNC_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set macro_leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_feed_levels 4
+set hold_margin 10
+
+# Routing capacity kept back for what detailed routing needs beside the guides
+set routing_adjustment 0.25
+set router_time_limit 2400

@@ -1,0 +1,197 @@
+# Placed design against the floorplan and scan targets; exits 1 on any miss
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+read_kit SS
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set misses 0
+set notes {}
+
+proc miss {text} {
+    global misses notes
+    incr misses
+    lappend notes "MISS $text"
+}
+proc pass {text} { lappend ::notes "ok   $text" }
+proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
+
+# Utilization per region
+set utilization_limit 75.0
+report_regions $reports/regions.txt
+set file [open $reports/regions.txt]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign $line region count cells free util
+    if {$util > $utilization_limit} {
+        miss "region $region at $util% of its rows (limit $utilization_limit%)"
+    } else {
+        pass "region $region at $util% of its rows"
+    }
+}
+close $file
+
+# Macros: count, placement, north edge, orientation by column, bank 0 above bank 1
+set pool {}
+set checkpoints 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { miss "macro $name is not fixed" }
+    if {[regexp $pool_macro_pattern $name -> port word bank]} {
+        lappend pool [list $port $word $bank $inst]
+    } else {
+        incr checkpoints
+    }
+}
+set expected [expr {$expected_pool_macros + $expected_checkpoint_macros}]
+if {[llength $pool] + $checkpoints != $expected} {
+    miss "[expr {[llength $pool] + $checkpoints}] macros, $expected expected"
+} else {
+    pass "$expected macros"
+}
+foreach entry $pool {
+    lassign $entry port word bank inst
+    set name [string map {\\ {}} [$inst getName]]
+    set orient [$inst getOrient]
+    set want [expr {$word eq "base" ? "MY" : "R0"}]
+    if {$orient ne $want} { miss "$name is $orient, its column wants $want" }
+    dict lappend columns $port,$word [list $bank [[$inst getBBox] yMin] [[$inst getBBox] yMax] $name]
+}
+dict for {column macros} $columns {
+    set tops [lsort -integer -decreasing -index 2 $macros]
+    if {[lindex $tops 0 2] != [$core yMax]} { miss "column $column is not flush with the north core edge" }
+    set banks [lmap entry $tops { lindex $entry 0 }]
+    if {$banks ne [lsort -integer $banks]} { miss "column $column does not hold bank 0 above bank 1" }
+}
+pass "pool columns checked for orientation, north edge and bank order"
+
+# Keep-outs: no standard cell within the halo of a macro
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+set macro_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macro_boxes {
+        if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo &&
+            [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
+            incr intruders
+            break
+        }
+    }
+}
+if {$intruders} { miss "$intruders cells inside a macro keep-out of [um $halo] um" } else { pass "macro keep-outs clear" }
+
+# Pin sides
+set sides {rn_* top tp_* bottom fl_* bottom rt_* left sq_* left scan_* left clk top rst_n top}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set want ""
+    foreach {pattern side} $sides { if {[string match $pattern $name]} { set want $side; break } }
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set side [expr {[$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" :
+                        [$box yMax] >= [$die yMax] ? "top" : [$box yMin] <= [$die yMin] ? "bottom" : "inside"}]
+        if {$want eq "" || $side ne $want} { miss "pin $name on the $side edge, wanted $want" }
+    }
+}
+pass "pin sides checked"
+
+# Scan: no plain flop, every scan flop on exactly one of the chains from scan_in to scan_out
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} { miss "plain flop [$inst getName]" }
+    if {[string match SDF* $master]} { incr scan_flops }
+}
+# Repair may put buffers and inverters on a chain, so the trace passes through them.
+proc chain_step {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[chain_step [$output getNet]] }
+            }
+        }
+    }
+    return $found
+}
+
+set seen 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} { miss "no port scan_in\[$chain\]"; continue }
+    set net [$bterm getNet]
+    set length 0
+    set ended 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set steps [chain_step $net]
+        set flops [lsearch -all -inline -index 0 $steps flop]
+        set ports [lsearch -all -inline -index 0 $steps port]
+        if {[llength $flops] > 1} { miss "chain $chain forks after $length flops" }
+        if {[llength $flops] == 0} {
+            set ended [expr {[lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0}]
+            break
+        }
+        incr length
+        set net [[[lindex $flops 0 1] findITerm QN] getNet]
+    }
+    if {!$ended} { miss "chain $chain does not reach scan_out\[$chain\]" }
+    lappend lengths $length
+    incr seen $length
+}
+if {$seen != $scan_flops} { miss "chains hold $seen of $scan_flops scan flops" }
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    miss "chain lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+pass "scan: $scan_flops flops in [llength $lengths] chains of $lengths"
+
+# Routing layers: signals up to M7, supply pins on M9 only
+if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
+    miss "flow settings route signals up to [lindex [split $signal_layers -] end] and clocks up to [lindex [split $clock_layers -] end]"
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer {M8 M9 Pad} {
+        if {[llength [$wire getShapes]] && [lsearch [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] $layer] >= 0} {
+            miss "signal net [$net getName] on $layer"
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+            if {$supply && $layer ne "M9"} { miss "supply pin [$bterm getName] on $layer" }
+            if {!$supply && $layer ni {M4 M5 M6 M7}} { miss "signal pin [$bterm getName] on $layer" }
+        }
+    }
+}
+pass "routing layers checked"
+
+set out [open $reports/check_floorplan.txt w]
+puts $out [join $notes \n]
+puts $out "[expr {$misses ? "FAIL" : "PASS"}]: $misses misses"
+close $out
+puts [join $notes \n]
+puts "[expr {$misses ? "FAIL" : "PASS"}]: $misses misses"
+exit [expr {$misses ? 1 : 0}]
