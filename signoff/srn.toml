@@ -1,0 +1,37 @@
+# Sign-off configuration of the flat block srn
+include = "signoff/srn.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/srn.v"
+def = "build/flow/final/srn.def"
+gds = "build/flow/final/srn.gds"
+
+# The kit's register-file models have other ports than its LEF, so the project
+# models both macros itself.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srn_shift.sdc"]
+
+# Scan chains are stitched after the first global placement, so the RTL has
+# the scan ports with scan_out tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the physical flow after synthesis"
+
+[power]
+workload = "test=workload"
