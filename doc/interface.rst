@@ -364,7 +364,8 @@ nothing at translation. For FS and GS in 64-bit mode the base is
 ``{fl_base_hi, base[31:0]}``. Every other base has bits 63:32 clear.
 
 A fill that faults still writes the entry, marked unusable, and sets it
-ready. The ROB flushes at the faulting load, so only squashed ops can name
+ready. The entry then holds the fields unpacked from ``fl_desc`` as given,
+and so does the entry of a null DS, ES, FS or GS. The ROB flushes at the faulting load, so only squashed ops can name
 the entry, and their translations report a fault.
 
 Translation
@@ -375,8 +376,9 @@ high) gives its result on port p in cycle t+5 exactly. Requests are never
 stalled and every cycle can carry one per port.
 
 The effective offset ``eff`` is ``tp_offset`` cut to the address size (16,
-32 or 64 bits), and ``size`` is the access size in bytes. The entry
-supplies base, scaled limit, type, D/B and the unusable mark.
+32 or 64 bits), so the bits above the address size may hold anything. The
+access size in bytes is ``size``. The entry supplies base, scaled limit,
+type, D/B and the unusable mark.
 
 * Flat (``tp_flat`` set): the linear address is ``eff``, with no checks.
   The flat-mode bit wins over 64-bit mode.

@@ -26,7 +26,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/srn
 
 # What continuous integration runs on every landing
-ci: tools-present mutants xcheck place early eqcheck
+ci: tools-present mutants xcheck place early equivalence
 
 # Four-state reset simulation from an unknown state (review finding 7)
 .PHONY: xcheck
