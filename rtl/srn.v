@@ -125,6 +125,7 @@ module srn #(parameter ENTRIES = 192) (
   wire [2*EW-1:0] new_entry;
   wire [8*EW-1:0] raise_entry;
   wire [31:0] raise_count;
+  wire [7:0] raise_touched;
   wire [1:0] alloc_valid;
   wire [ENTRIES-1:0] entry_ready;
   wire [ENTRIES-1:0] entry_free;
@@ -200,6 +201,7 @@ module srn #(parameter ENTRIES = 192) (
     .new_entry(new_entry),
     .raise_entry(raise_entry),
     .raise_count(raise_count),
+    .raise_touched(raise_touched),
     .alloc_valid(alloc_valid),
     .entry_ready(entry_ready),
     .mark_valid(mark_valid),
@@ -227,6 +229,7 @@ module srn #(parameter ENTRIES = 192) (
     .sq_load_entry(sq_load_entry),
     .raise_entry(raise_entry),
     .raise_count(raise_count),
+    .raise_touched(raise_touched),
     .alloc_valid(alloc_valid),
     .alloc_thread(input_thread),
     .mark_valid(mark_valid),

@@ -1,9 +1,8 @@
 // One pool entry: its use count, fill state and allocation state.
-// The count is kept in carry-save form (a sum and a carry word), so each update is
-// four full-adder levels with no carry chain, and its zero test runs the cycle after.
-// Every entry number arrives predecoded. Lowerings come as pointers, and raises as
-// up to eight entry numbers with their lane counts, of which at most one can name
-// this entry.
+// The count is kept in carry-save form (a sum and a carry word), so an update is
+// four full-adder levels with no carry chain, and its zero test runs the next cycle.
+// Raises come as up to eight predecoded entry numbers with their lane counts, of
+// which at most one names this entry.
 module srn_entry #(
   parameter ENTRIES = 192,
   parameter INDEX = 0,
@@ -70,32 +69,33 @@ module srn_entry #(
 
   // raise from the one target that names this entry
   reg [3:0] raise;
-  integer k;
+  integer target;
 
   always @(*) begin
     raise = 4'd0;
-    for (k = 0; k < 8; k = k + 1) begin
-      raise = raise | ({4{target_hit[k]}} & raise_count[4*k +: 4]);
+    for (target = 0; target < 8; target = target + 1) begin
+      raise = raise | ({4{target_hit[target]}} & raise_count[4*target +: 4]);
     end
   end
 
   // lowerings per source
   reg [3:0] retire_lowered;
   reg [3:0] squash_lowered;
+  integer lane;
 
   always @(*) begin
     retire_lowered = 4'd0;
     squash_lowered = 4'd0;
-    for (k = 0; k < 8; k = k + 1) begin
-      retire_lowered = retire_lowered + {3'd0, lower_match[k]};
-      squash_lowered = squash_lowered + {3'd0, lower_match[8+k]};
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      retire_lowered = retire_lowered + {3'd0, lower_match[lane]};
+      squash_lowered = squash_lowered + {3'd0, lower_match[8+lane]};
     end
   end
 
   // carry-save update
   // We add raise + ~retire + ~squash + 2, which is raise - retire - squash modulo 512.
-  // The constant enters with the stored words, so the late operands pass through
-  // at most two adder levels.
+  // The constant enters with the stored words and the raise, which comes from the
+  // rename map and arrives last, in the last level.
   reg [8:0] count_sum;
   reg [8:1] count_carry;
 
@@ -109,16 +109,16 @@ module srn_entry #(
   wire [7:0] level1_majority = (count_sum[7:0] & carry_word[7:0]) | (count_sum[7:0] & two[7:0]) | (carry_word[7:0] & two[7:0]);
   wire [8:0] level1_carry = {level1_majority, 1'b0};
 
-  wire [8:0] level2_sum = level1_sum ^ level1_carry ^ raise_word;
-  wire [7:0] level2_majority = (level1_sum[7:0] & level1_carry[7:0]) | (level1_sum[7:0] & raise_word[7:0]) | (level1_carry[7:0] & raise_word[7:0]);
+  wire [8:0] level2_sum = level1_sum ^ level1_carry ^ retire_word;
+  wire [7:0] level2_majority = (level1_sum[7:0] & level1_carry[7:0]) | (level1_sum[7:0] & retire_word[7:0]) | (level1_carry[7:0] & retire_word[7:0]);
   wire [8:0] level2_carry = {level2_majority, 1'b0};
 
-  wire [8:0] level3_sum = level2_sum ^ level2_carry ^ retire_word;
-  wire [7:0] level3_majority = (level2_sum[7:0] & level2_carry[7:0]) | (level2_sum[7:0] & retire_word[7:0]) | (level2_carry[7:0] & retire_word[7:0]);
+  wire [8:0] level3_sum = level2_sum ^ level2_carry ^ squash_word;
+  wire [7:0] level3_majority = (level2_sum[7:0] & level2_carry[7:0]) | (level2_sum[7:0] & squash_word[7:0]) | (level2_carry[7:0] & squash_word[7:0]);
   wire [8:0] level3_carry = {level3_majority, 1'b0};
 
-  wire [8:0] level4_sum = level3_sum ^ level3_carry ^ squash_word;
-  wire [7:0] level4_majority = (level3_sum[7:0] & level3_carry[7:0]) | (level3_sum[7:0] & squash_word[7:0]) | (level3_carry[7:0] & squash_word[7:0]);
+  wire [8:0] level4_sum = level3_sum ^ level3_carry ^ raise_word;
+  wire [7:0] level4_majority = (level3_sum[7:0] & level3_carry[7:0]) | (level3_sum[7:0] & raise_word[7:0]) | (level3_carry[7:0] & raise_word[7:0]);
 
   always @(posedge count_clk) begin
     if (rst) begin

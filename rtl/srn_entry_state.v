@@ -1,10 +1,8 @@
-// Entry state: one srn_entry per pool entry, with the retire and squash pointers.
-// Every retire and squash pointer is predecoded at the pin into one-hot fields of
-// four index bits, registered, and broadcast to all entries, so that an entry
-// matches a pointer with one AND gate. Raises, allocations and fill marks come from
-// the rename map, the free list and the fill in the cycle they take effect, and are
-// predecoded the same way before the broadcast.
-// The count registers are clock gated per 16 entries.
+// Entry state: one srn_entry per pool entry.
+// We predecode every entry number that reaches the entries (retire and squash
+// pointers at the pin, raise targets and fill marks before the broadcast) into
+// one-hot fields of four index bits, so an entry matches any of them with one AND
+// gate. The count registers are clock gated per 16 entries.
 module srn_entry_state #(parameter ENTRIES = 192) (
   input clk,
   input rst,
@@ -21,6 +19,7 @@ module srn_entry_state #(parameter ENTRIES = 192) (
   input [8*$clog2(ENTRIES)-1:0] sq_load_entry,
   input [8*$clog2(ENTRIES)-1:0] raise_entry,
   input [31:0] raise_count,
+  input [7:0] raise_touched,
   input [1:0] alloc_valid,
   input alloc_thread,
   input [1:0] mark_valid,
@@ -177,7 +176,7 @@ module srn_entry_state #(parameter ENTRIES = 192) (
         for (f = 1; f < FIELDS; f = f + 1) begin : gen_field
           assign target_field_hit[f-1] = raise_lines[t*LINES+16*f+(((16*g) >> (4*f)) & 15)];
         end
-        assign raise_in_group[t] = (&target_field_hit) & (|raise_count[4*t +: 4]);
+        assign raise_in_group[t] = (&target_field_hit) & raise_touched[t];
       end
       srn_clock_gate u_count_gate (
         .clk(clk),

@@ -18,7 +18,7 @@
 //   [44]    unusable
 //   [47:45] zero
 //   [63:48] selector
-module srn_fill #(parameter ENTRIES = 256) (
+module srn_fill #(parameter ENTRIES = 192) (
   input clk,
   input rst,
   input scan_en,

@@ -25,7 +25,7 @@ module srn_free_list #(parameter ENTRIES = 192) (
   localparam EW = $clog2(ENTRIES);
   localparam ROWS = ENTRIES / 2;
   localparam RW = EW - 1;
-  localparam CHUNKS = (ENTRIES + 31) / 32;
+  localparam CHUNKS = (ENTRIES + 15) / 16;
 
   // candidate registers, two per bank, held in gen_bank
   wire [1:0] slot_valid [0:1];
@@ -165,44 +165,44 @@ module srn_free_list #(parameter ENTRIES = 192) (
   endgenerate
 
   // entry counts
-  // Chunks of 32 entries are counted from the state after this cycle's frees and
-  // before its allocations, and the chunk counts are added the next cycle. The sums
-  // go to the status read as they are and to the flow control through a register.
+  // Chunks of 16 entries are counted per thread from the state after this cycle's
+  // frees and before its allocations, and the chunk counts are added the next cycle.
+  // The sums go to the status read as they are and to the flow control through a
+  // register.
   wire [ENTRIES-1:0] staying = allocated & ~free;
-  wire [32*CHUNKS-1:0] padded_free = {{(32*CHUNKS-ENTRIES){1'b0}}, ~staying};
-  wire [32*CHUNKS-1:0] padded_held0 = {{(32*CHUNKS-ENTRIES){1'b0}}, staying & ~owner};
-  wire [32*CHUNKS-1:0] padded_held1 = {{(32*CHUNKS-ENTRIES){1'b0}}, staying & owner};
+  wire [16*CHUNKS-1:0] padded_held0 = {{(16*CHUNKS-ENTRIES){1'b0}}, staying & ~owner};
+  wire [16*CHUNKS-1:0] padded_held1 = {{(16*CHUNKS-ENTRIES){1'b0}}, staying & owner};
 
-  reg [5:0] chunk_free [0:CHUNKS-1];
-  reg [5:0] chunk_held0 [0:CHUNKS-1];
-  reg [5:0] chunk_held1 [0:CHUNKS-1];
+  wire [5*CHUNKS-1:0] chunk_held0;
+  wire [5*CHUNKS-1:0] chunk_held1;
 
   genvar c;
   generate
     for (c = 0; c < CHUNKS; c = c + 1) begin : gen_chunk
-      reg [5:0] free_sum;
-      reg [5:0] held0_sum;
-      reg [5:0] held1_sum;
+      reg [4:0] held0_sum;
+      reg [4:0] held1_sum;
+      reg [4:0] held0_count;
+      reg [4:0] held1_count;
       integer n;
+
+      assign chunk_held0[5*c +: 5] = held0_count;
+      assign chunk_held1[5*c +: 5] = held1_count;
+
       always @(*) begin
-        free_sum = 6'd0;
-        held0_sum = 6'd0;
-        held1_sum = 6'd0;
-        for (n = 0; n < 32; n = n + 1) begin
-          free_sum = free_sum + {5'd0, padded_free[32*c+n]};
-          held0_sum = held0_sum + {5'd0, padded_held0[32*c+n]};
-          held1_sum = held1_sum + {5'd0, padded_held1[32*c+n]};
+        held0_sum = 5'd0;
+        held1_sum = 5'd0;
+        for (n = 0; n < 16; n = n + 1) begin
+          held0_sum = held0_sum + {4'd0, padded_held0[16*c+n]};
+          held1_sum = held1_sum + {4'd0, padded_held1[16*c+n]};
         end
       end
       always @(posedge clk) begin
         if (rst) begin
-          chunk_free[c] <= 6'd0;
-          chunk_held0[c] <= 6'd0;
-          chunk_held1[c] <= 6'd0;
+          held0_count <= 5'd0;
+          held1_count <= 5'd0;
         end else begin
-          chunk_free[c] <= free_sum;
-          chunk_held0[c] <= held0_sum;
-          chunk_held1[c] <= held1_sum;
+          held0_count <= held0_sum;
+          held1_count <= held1_sum;
         end
       end
     end
@@ -214,13 +214,13 @@ module srn_free_list #(parameter ENTRIES = 192) (
   integer q;
 
   always @(*) begin
-    free_total = {(EW+1){1'b0}};
+    free_total = ENTRIES[EW:0];
     held0_total = {(EW+1){1'b0}};
     held1_total = {(EW+1){1'b0}};
     for (q = 0; q < CHUNKS; q = q + 1) begin
-      free_total = free_total + {{(EW-5){1'b0}}, chunk_free[q]};
-      held0_total = held0_total + {{(EW-5){1'b0}}, chunk_held0[q]};
-      held1_total = held1_total + {{(EW-5){1'b0}}, chunk_held1[q]};
+      free_total = free_total - {{(EW-4){1'b0}}, chunk_held0[5*q +: 5]} - {{(EW-4){1'b0}}, chunk_held1[5*q +: 5]};
+      held0_total = held0_total + {{(EW-4){1'b0}}, chunk_held0[5*q +: 5]};
+      held1_total = held1_total + {{(EW-4){1'b0}}, chunk_held1[5*q +: 5]};
     end
   end
 

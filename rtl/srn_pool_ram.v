@@ -1,5 +1,5 @@
 // One bank of one pool word (base or attribute) in one port's copy of the pool
-module srn_pool_ram #(parameter ENTRIES = 256) (
+module srn_pool_ram #(parameter ENTRIES = 192) (
   input clk,
   input read_enable,
   input [$clog2(ENTRIES)-2:0] read_row,

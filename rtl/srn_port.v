@@ -3,7 +3,7 @@
 // attribute words, two banks each), then the base is added and, in legacy modes, the
 // limit and access type are checked. Flat requests and the 64-bit ES, CS, SS and DS
 // need nothing from the entry, so their macro reads are skipped.
-module srn_port #(parameter ENTRIES = 256, parameter PORT = 0) (
+module srn_port #(parameter ENTRIES = 192, parameter PORT = 0) (
   input clk,
   input rst,
   input scan_en,

@@ -1,9 +1,9 @@
 // Rename map: the speculative and committed maps of both threads and the group lookup.
-// A group is registered at the pins, looked up the next cycle against its thread's
-// six map registers with bypass from earlier loads of the group, and answered from
-// the result registers. The same cycle hands the entry state one raise count per
-// map register and per new entry, and the map after the checkpoint lane to the
-// checkpoint unit. A restore overwrites a thread's map two cycles after its pins.
+// A group is registered at the pins and looked up the next cycle against its
+// thread's six map registers, with bypass from earlier loads of the group. That
+// cycle also gives the entry state a raise count per map register and per new entry,
+// and the checkpoint unit the map after the checkpoint lane. A restore overwrites a
+// thread's map two cycles after its pins.
 module srn_rename #(parameter ENTRIES = 192) (
   input clk,
   input rst,
@@ -58,6 +58,7 @@ module srn_rename #(parameter ENTRIES = 192) (
   // entry state
   output [8*$clog2(ENTRIES)-1:0] raise_entry,
   output [31:0] raise_count,
+  output [7:0] raise_touched,
   output [1:0] alloc_valid,
   input [ENTRIES-1:0] entry_ready,
   input [1:0] mark_valid,
@@ -124,7 +125,7 @@ module srn_rename #(parameter ENTRIES = 192) (
   wire [12*EW-1:0] committed;
 
   // lookup
-  wire active = input_valid & ~rst;
+  wire active = input_valid;
   wire [EW-1:0] new_first = new_entry[EW-1:0];
   wire [EW-1:0] new_second = new_entry[2*EW-1:EW];
 
@@ -230,12 +231,21 @@ module srn_rename #(parameter ENTRIES = 192) (
   end
 
   always @(posedge result_clock) begin
-    rn_res_thread <= active & input_thread;
-    rn_res_entry <= lookup_entry;
-    rn_res_ready <= lookup_ready;
-    rn_res_flat <= lookup_flat;
-    rn_res_new <= lookup_new;
-    rn_res_prev <= lookup_prev;
+    if (rst) begin
+      rn_res_thread <= 1'b0;
+      rn_res_entry <= {(8*EW){1'b0}};
+      rn_res_ready <= 8'd0;
+      rn_res_flat <= 8'd0;
+      rn_res_new <= {(8*EW){1'b0}};
+      rn_res_prev <= {(8*EW){1'b0}};
+    end else begin
+      rn_res_thread <= active & input_thread;
+      rn_res_entry <= lookup_entry;
+      rn_res_ready <= lookup_ready;
+      rn_res_flat <= lookup_flat;
+      rn_res_new <= lookup_new;
+      rn_res_prev <= lookup_prev;
+    end
   end
 
   // raise counts
@@ -272,6 +282,21 @@ module srn_rename #(parameter ENTRIES = 192) (
   endgenerate
 
   assign raise_entry = {new_second, new_first, thread_map};
+
+  // targets that may get a raise, for the count clock gates
+  // This is a superset of the targets with a nonzero count, taken straight from
+  // the input register so that the gate enables settle early.
+  generate
+    for (s = 0; s < 6; s = s + 1) begin : gen_touched
+      wire [7:0] seg_use;
+      for (i = 0; i < 8; i = i + 1) begin : gen_lane
+        assign seg_use[i] = use_valid[i] & (use_seg[3*i +: 3] == s);
+      end
+      assign raise_touched[s] = active & (|seg_use);
+    end
+  endgenerate
+
+  assign raise_touched[7:6] = {2{active & (|use_valid) & (|load_valid)}};
   assign alloc_valid = {group_load_two, group_load_one};
 
   // map after the group and after the checkpoint lane
