@@ -25,3 +25,7 @@ export THREADS SYNTH_EFFORT SYNTH_DONT_USE
 
 # Simulator command lines
 -include tools/sim.mk
+
+# GDS merge
+STREAM := klayout
+STREAM_CMD = $(STREAM) -zz
