@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: bench mutants early signoff ci tools-present
 
 -include tools/present.mk
+-include tools/eq.mk
 
 # Testbench on the RTL, every run, as sign-off builds it
 bench:
@@ -26,9 +27,24 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/srn
 
 # What continuous integration runs on every landing
-ci: tools-present mutants xcheck place early equivalence
+ci: tools-present mutants xcheck place early equivalence scan-shift
 
 # Four-state reset simulation from an unknown state (review finding 7)
 .PHONY: xcheck
 xcheck:
 	scripts/reset_xcheck $(XCHECK_ARGS)
+
+# Scan shift through every chain of the last netlist. The clock gate's model
+# needs the table primitives of the INVBUF file, and the kit models the clock
+# gates of the other thresholds by the regular one.
+SCAN_SHIFT_ARGS ?=
+SCAN_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    $(PLATFORM_DIR)/verilog/stdcell/empty.v macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v
+
+.PHONY: scan-shift
+scan-shift: $(EQ_NETLIST) $(BUILD)/stitch/srn.odb
+	scripts/scan_shift --netlist $(EQ_NETLIST) --top $(TOP) $(addprefix --liberty ,$(SS_LIBS)) \
+	    $(addprefix --library ,$(SCAN_CELL_MODELS)) --alias _L=_R --alias _SL=_R \
+	    --stitch-report $(BUILD)/stitch/scan_chains.txt \
+	    --threads 4 --out build/netcheck/scan $(SCAN_SHIFT_ARGS)
