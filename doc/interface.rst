@@ -149,8 +149,8 @@ port               dir   width     meaning
 Retire (west edge)
 ~~~~~~~~~~~~~~~~~~
 
-Lanes are in program order, lane 0 oldest. All lanes of one cycle belong to
-``rt_thread``.
+Lanes are in program order, lane 0 oldest, and valid lanes need not be
+contiguous. All lanes of one cycle belong to ``rt_thread``.
 
 =================  ====  ========  =====================================================
 port               dir   width     meaning
@@ -418,7 +418,8 @@ count.
 Squash and restore
 ------------------
 
-Squash lanes accepted in cycle s lower the counts of ``sq_use_entry`` and
+Squash lanes, like retire lanes, need not be contiguous. Squash lanes
+accepted in cycle s lower the counts of ``sq_use_entry`` and
 release ``sq_load_entry`` (a squashed load's own new entry). They are
 independent of the retire lanes in the same cycle, and a retire and a squash
 lane may name the same entry.
