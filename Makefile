@@ -1,8 +1,4 @@
 # Harriero-SRN build
-#
-# Each stage is redone when the content of its inputs changes: a stage's
-# inputs are hashed into a .sum file that is rewritten only when the hash
-# differs, and the stage's outputs depend on that file.
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -43,6 +39,8 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS FF_LIBS TT_LIBS
 
 # ---------------------------------------------------------------- content sums
 
+# A stage is redone when the content of its inputs changes, not their dates: its inputs are hashed into an
+# inputs.sum that is rewritten only when the hash differs, and its outputs depend on that file.
 # $(call content_sum,FILES,WORDS): rewrite $@ only when the files or words change
 define content_sum
 	@mkdir -p $(@D)
@@ -69,8 +67,14 @@ $(BUILD)/synth/srn.v: $(BUILD)/synth/inputs.sum
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTH_CMD) > $(@D)/synth.log 2>&1
 
+# Threshold mix of the synthesized cells (the SLVT share is held to 28% of cells)
+$(BUILD)/synth/vt_share.txt: $(BUILD)/synth/srn.v
+	grep -oE '^ +[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) ' $< | sed -E 's/.*_ASAP7_75t_//' | sort | uniq -c | \
+	    awk '{count[$$2] = $$1; total += $$1} END {for (vt in count) printf "%-3s %7d %5.1f%%\n", vt, count[vt], 100 * count[vt] / total}' > $@
+	awk '$$1 == "SL" && $$3 + 0 > 28 {print "SLVT share over 28%"; exit 1}' $@
+
 .PHONY: synth
-synth: $(BUILD)/synth/srn.v
+synth: $(BUILD)/synth/srn.v $(BUILD)/synth/vt_share.txt
 
 # ---------------------------------------------------------------- layout
 
@@ -96,13 +100,21 @@ $(eval $(call stage,place,flow/place_detail.tcl,$(BUILD)/stitch/srn.odb))
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/srn.odb))
 $(eval $(call stage,groute,flow/route_global.tcl,$(BUILD)/cts/srn.odb))
 $(eval $(call stage,droute,flow/route_detail.tcl,$(BUILD)/groute/srn.odb))
+$(eval $(call stage,final,flow/finish.tcl,$(BUILD)/droute/srn.odb))
 
-.PHONY: floorplan pdn place cts route check_floorplan
+$(BUILD)/final/gds.sum: $(BUILD)/final/srn.odb FORCE
+	$(call content_sum,$(BUILD)/final/srn.def flow/stream.py,)
+
+$(BUILD)/final/srn.gds: $(BUILD)/final/gds.sum
+	$(STREAM_CMD) -rd input_def=$(BUILD)/final/srn.def -rd output_gds=$@ -r flow/stream.py > $(BUILD)/final/stream.log 2>&1
+
+.PHONY: floorplan pdn place cts route final check_floorplan
 floorplan: $(BUILD)/pdn/srn.odb
 pdn: $(BUILD)/pdn/srn.odb
 place: $(BUILD)/place/srn.odb check_floorplan
 cts: $(BUILD)/cts/srn.odb
 route: $(BUILD)/droute/srn.odb
+final: $(BUILD)/final/srn.gds
 
 check_floorplan: $(BUILD)/place/srn.odb
 	BUILD=$(BUILD) INPUT=$< $(PNR_CMD) scripts/check_floorplan.tcl

@@ -21,6 +21,19 @@ proc load_stage {{corner SS}} {
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
+# Both corners for the tree and hold repair: SS for setup, FF for hold
+proc load_corners {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    foreach lib $::env(SS_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FF_LIBS) { read_liberty -corner fast $lib }
+    read_db $::env(INPUT)
+    read_sdc $::env(FUNC_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
 # The kit's scan flops have QN only, as the plain ones do, so D, CLK and QN carry over. The master cannot be
 # swapped in place since the pin counts differ, so each flop is made anew under its own name.
 proc swap_scan_flops {} {
@@ -59,60 +72,30 @@ proc save_stage {} {
     write_def $build/$stage_name/srn.def
 }
 
-# Floorplan
-set core_utilization 0.56
-set core_aspect 5.0
-set site asap7sc7p5t
-set row_height 0.270
-set core_margin 1.08
-set west_region_width 165.0
-set port_channel_width 13.0
-set fill_channel_width 19.0
-set register_band_height 8.91
-set macro_halo 0.54
-set tap_master TAPCELL_ASAP7_75t_R
-set tap_distance 25
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-
-# Placement
-set place_density 0.60
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN*_ASAP7*}
-set hold_buffer BUFx2_ASAP7_75t_R
-
-# Scan
-set scan_chains 16
-set scan_master_map {
-    DFFHQNx1 SDFHx1
-    DFFHQNx2 SDFHx2
-    DFFHQNx3 SDFHx3
-}
-
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # Hierarchy that ties logic and macros to the port slices
 set pool_macro_pattern {gen_port\[(\d+)\]\.u_port\.u_(base|attr)_bank(\d)}
 set port_instance_pattern {^gen_port\[(\d+)\]}
 set fill_instance_pattern {^u_fill}
 
-# Regions: the west region up to the first pool macro, then one slice per port
+# Regions: the west region up to the first pool macro, then one slice per port, each from its base column to
+# the next slice
 proc region_boxes {} {
+    global pool_macro_pattern
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set dbu [$block getDbUnitsPerMicron]
-    set port_left [$core xMax]
-    set port_right [$core xMin]
+    set lefts {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-        set box [$inst getBBox]
-        set port_left [expr {min($port_left, [$box xMin])}]
-        set port_right [expr {max($port_right, [$box xMax])}]
+        if {![regexp $pool_macro_pattern [string map {\\ {}} [$inst getName]] -> port]} continue
+        set x [[$inst getBBox] xMin]
+        if {![dict exists $lefts $port] || $x < [dict get $lefts $port]} { dict set lefts $port $x }
     }
-    return [list \
-        west [list [$core xMin] [$core yMin] $port_left [$core yMax]] \
-        port [list $port_left [$core yMin] $port_right [$core yMax]]]
+    set ports [lsort -integer [dict keys $lefts]]
+    set boxes [list west [list [$core xMin] [$core yMin] [dict get $lefts [lindex $ports 0]] [$core yMax]]]
+    foreach port $ports next [lrange $ports 1 end] {
+        set right [expr {$next eq "" ? [$core xMax] : [dict get $lefts $next]}]
+        lappend boxes port$port [list [dict get $lefts $port] [$core yMin] $right [$core yMax]]
+    }
+    return $boxes
 }
 
 # Cell area over free row area in each region; unplaced cells count by hierarchy
@@ -146,11 +129,19 @@ proc report_regions {file} {
             dict for {name box} $boxes { if {$x >= [lindex $box 0] && $x < [lindex $box 2]} { set region $name } }
         } else {
             set name [string map {\\ {}} [$inst getName]]
-            set region [expr {[regexp $port_instance_pattern $name] || [regexp $fill_instance_pattern $name] ? "port" : "west"}]
+            set region west
+            if {[regexp $port_instance_pattern $name -> port]} { set region port$port }
+            if {[regexp $fill_instance_pattern $name]} { set region port[expr {([llength [dict keys $boxes]] - 1) / 2}] }
         }
         dict set rows $region cells [expr {[dict get $rows $region cells] + $area}]
         dict set rows $region count [expr {[dict get $rows $region count] + 1}]
     }
+    set total {count 0 cells 0.0 free 0.0}
+    dict for {region figures} $rows {
+        if {$region eq "west"} continue
+        foreach key {count cells free} { dict set total $key [expr {[dict get $total $key] + [dict get $figures $key]}] }
+    }
+    dict set rows ports $total
     set out [open $file w]
     puts $out [format "%-8s %10s %12s %12s %8s" region instances cell_um2 free_um2 util_pct]
     dict for {region figures} $rows {
@@ -161,15 +152,32 @@ proc report_regions {file} {
     close $out
 }
 
-# Power grid (um); M8 and M9 carry the feed, M5 and M6 spread it over the rows
+# Floorplan
+set core_utilization 0.56
+set core_aspect 5.0
+set site asap7sc7p5t
+set row_height 0.270
+set core_margin 1.08
+set port_channel_width 13.0
+set fill_channel_width 19.0
+set register_band_height 8.91
+set macro_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Macros the design holds
+set expected_pool_macros 28
+set expected_checkpoint_macros 2
+
+# Power grid (um): M1 and M2 rails, M5 straps over rows and macros, M8 and M9 straps that carry the feed.
+# M6 carries no straps, since it is the only horizontal layer over the pool macros and the fill's write
+# buses need it there.
 set rail_width 0.018
 set m5_width 0.120
 set m5_spacing 0.072
 set m5_pitch 5.400
-set m6_width 0.288
-set m6_spacing 0.096
-set m6_pitch 5.400
-set m6_offset 0.513
 set m8_width 1.600
 set m8_pitch 5.400
 set m8_offset 2.100
@@ -189,39 +197,44 @@ set top_layer_resistance {M8 1.003e-2 M9 1.003e-2}
 set macro_power {fakeregfile_128x64 0.0025 fakeregfile_64x64 0.0015}
 set logic_power_estimate 0.073
 
-# Repair at placement: aim past zero for what the tree and the wires will take
-set placement_setup_margin 20
+# Scan
+set scan_chains 16
+
+# Placement
+set place_density 0.72
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN*_ASAP7*}
+
+# Repair at placement and after the tree aims 40 ps past zero: sign-off's extraction reads the longest west
+# region paths about 30 ps slower than the router's.
+set placement_setup_margin 40
 
 # Free sites beside each port's expand-down limit check (upper end bits and the 4 GiB test), for the late change
 set late_change_pattern {^gen_port\[(\d+)\]\.u_port\.(check_above_4g|check_end\[(1[6-9]|2[0-9]|3[01])\])}
 set late_change_padding 10
 set late_change_window 6.0
 
-# Macros the design holds
-set expected_pool_macros 28
-set expected_checkpoint_macros 2
-
-# Both corners for the tree and hold repair: SS for setup, FF for hold
-proc load_corners {} {
-    define_corners slow fast
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-    foreach lib $::env(SS_LIBS) { read_liberty -corner slow $lib }
-    foreach lib $::env(FF_LIBS) { read_liberty -corner fast $lib }
-    read_db $::env(INPUT)
-    read_sdc $::env(FUNC_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
-
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
-set macro_leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# No macro leaf below BUFx4: smaller ones meet the mean arrival but leave the 50 fF of clock pins with a slow edge.
+set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_feed_levels 4
+# Slew at SS that keeps the macros' clock pins under sign-off's 60 ps at TT
+set macro_clock_slew 70
 set hold_margin 10
 
-# Routing capacity kept back for what detailed routing needs beside the guides
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Routing capacity kept back for what detailed routing needs beside the guides. M6 is the only horizontal layer
+# over the pool macros and carries the fill's write buses there, so it keeps more back.
 set routing_adjustment 0.25
-set router_time_limit 2400
+set m6_routing_adjustment 0.40
+set route_setup_margin 40
+set router_time_limit 1200
+set router_passes 2
+
+# Fill after routing: plain fillers only, since decaps bring M1 shapes that can break spacing to routed wires
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -67,7 +67,7 @@ proc parent_net {net} {
 }
 
 # One buffer per macro, beside its clock pins, fed from the nearest register leaf's parent net or a net above
-# it, whichever with the best buffer size lands nearest the mean register arrival.
+# it, whichever with the best buffer size lands nearest the mean register arrival with a sharp enough edge.
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -83,7 +83,7 @@ foreach macro $macros {
         if {$best eq "" || $distance < $best} { set best $distance; set parent [lindex $leaf 1] }
     }
     set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_leaf_buffers 2]] clock_leaf_$name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_leaf_buffers 0]] clock_leaf_$name]
     set net [odb::dbNet_create $block clock_leaf_net_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -100,6 +100,7 @@ foreach macro $macros {
             $buffer swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
             set gap [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+            if {[get_property $pin slew_max] > $macro_clock_slew} { set gap [expr {$gap + 1000}] }
             if {$best eq "" || $gap < $best} { set best $gap; set chosen [list $feed $master] }
         }
         set feed [parent_net $feed]
@@ -109,6 +110,9 @@ foreach macro $macros {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     lappend macro_buffers [list $macro $buffer]
 }
+
+# Repair must not resize these buffers, or the macros' clock edge slows down again.
+set_dont_touch [get_cells [lmap entry $macro_buffers { [lindex $entry 1] getName }]]
 detailed_placement
 connect_supplies
 
@@ -140,7 +144,28 @@ foreach entry $macro_buffers {
     set arrival [get_property $pin arrival_max_rise]
     puts $out [format "%-70s %-22s %8.1f %+6.1f" [$macro getName] [[$buffer getMaster] getName] $arrival [expr {$arrival - $mean}]]
 }
+
+# Registers on port paths against the mean arrival; scan ports are left out, since scan_en reaches every flop
+set port_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_name $port }] scan_*]
+set clock_pins {}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} { lappend clock_pins $pin }
+}
+foreach pin [get_fanout -from [get_ports $port_inputs] -endpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
+    if {[llength $clock_pin]} { lappend clock_pins [lindex $clock_pin 0] }
+}
+set worst_gap 0.0
+set checked 0
+foreach pin $clock_pins {
+    if {[string match fakeregfile* [get_name [get_property [get_property $pin instance] liberty_cell]]]} continue
+    set gap [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+    set worst_gap [expr {max($worst_gap, $gap)}]
+    incr checked
+}
+puts $out [format "port registers %d, largest distance from the mean %.1f ps (limit %.1f)" $checked $worst_gap [expr {0.05 * 952}]]
 close $out
+
 report_worst_slack -max -digits 1 > $reports/timing.txt
 report_tns -digits 1 >> $reports/timing.txt
 report_worst_slack -min -digits 1 >> $reports/timing.txt

@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        switch [$master getName] {
-            fakeregfile_128x64 { lappend pool_macros $inst }
-            fakeregfile_64x64 { lappend checkpoint_macros $inst }
+        if {[regexp $pool_macro_pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend pool_macros $inst
+        } else {
+            lappend checkpoint_macros $inst
         }
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -31,8 +32,8 @@ foreach inst [$block getInsts] {
 }
 
 # Pool macros by port, word and bank
-set macro_width 8.360
-set macro_height 33.600
+set macro_width [um [[[lindex $pool_macros 0] getMaster] getWidth]]
+set macro_height [um [[[lindex $pool_macros 0] getMaster] getHeight]]
 set slices {}
 foreach inst $pool_macros {
     if {![regexp $pool_macro_pattern [string map {\\ {}} [$inst getName]] -> port word bank]} {
@@ -49,15 +50,38 @@ set core_height [expr {sqrt($core_area / $core_aspect)}]
 set least_height [expr {$macros_per_column * $macro_height + $register_band_height}]
 if {$core_height < $least_height} { set core_height $least_height }
 set core_height [snap $core_height $row_height]
+
+# The macros' pins sit on M4 tracks only if a macro's lower edge lies on the track grid, so the core grows by
+# rows until a column flush with the north edge does.
+set m4_pitch 0.048
+proc off_track {y} { expr {abs($y / $::m4_pitch - round($y / $::m4_pitch)) > 1e-6} }
+while {[off_track [expr {$core_margin + $core_height - $macro_height}]]} {
+    set core_height [expr {$core_height + $row_height}]
+}
 set core_width [snap [expr {$core_area / $core_height}] 0.216]
 
+# The router reaches the macros' edge pins cleanly only where the pin column lies halfway between two M5 tracks
+# (x = 0.012 + k 0.048); on or next to a track it drops the via inside the macro, beside its supply rails.
+# Each column moves east to the next such place, and a column that would abut another keeps a gap that clears
+# the spacing rules between the two macros' obstructions.
+set m5_track 0.048
+set m5_offset 0.012
+set macro_gap 0.040
+proc pin_column_x {x orientation} {
+    set pin [expr {$orientation eq "MY" ? $::macro_width - 0.012 : 0.012}]
+    set phase [expr {($x + $pin - $::m5_offset) / $::m5_track}]
+    set shift [expr {(ceil($phase - 0.5 - 1e-6) + 0.5 - $phase) * $::m5_track}]
+    return [expr {round(($x + $shift) * 1000) / 1000.0}]
+}
+
+# Region widths: the slices take what the columns and channels need, the west region the rest
 set fill_port [lindex $ports [expr {[llength $ports] / 2}]]
 set port_region_width 0.0
 foreach port $ports {
     set channel [expr {$port == $fill_port ? $fill_channel_width : $port_channel_width}]
     set port_region_width [expr {$port_region_width + 2 * $macro_width + $channel}]
 }
-set port_region_width [snap $port_region_width 0.054]
+set port_region_width [snap [expr {$port_region_width + 2 * [llength $ports] * $m5_track}] 0.054]
 set west_width [snap [expr {$core_width - $port_region_width}] 0.216]
 set core_width [expr {$west_width + $port_region_width}]
 
@@ -78,7 +102,9 @@ set slice_left $port_left
 set slice_span {}
 foreach port $ports {
     set channel [expr {$port == $fill_port ? $fill_channel_width : $port_channel_width}]
-    set columns [dict create base [expr {$slice_left}] attr [expr {$slice_left + $macro_width + $channel}]]
+    set base_x [pin_column_x [expr {$slice_left + $macro_gap}] MY]
+    set attr_x [pin_column_x [expr {$base_x + $macro_width + $channel}] R0]
+    set columns [dict create base $base_x attr $attr_x]
     foreach entry [lsort -index 2 [dict get $slices $port]] {
         lassign $entry word bank name inst
         set column [expr {$word eq "base" ? "base" : "attr"}]
@@ -90,22 +116,27 @@ foreach port $ports {
             lassign $entry bank name inst
             incr rank
             set y [expr {$core_top - $rank * $macro_height}]
+            if {[off_track $y]} { error "[$inst getName] would lie off the M4 track grid at y $y" }
             set orientation [expr {$column eq "base" ? "MY" : "R0"}]
             place_macro -macro_name $name -location [list [dict get $columns $column] $y] -orientation $orientation -exact
             $inst setPlacementStatus FIRM
         }
     }
     set column_macros {}
-    dict set slice_span $port [list $slice_left [expr {$slice_left + 2 * $macro_width + $channel}]]
-    set slice_left [expr {$slice_left + 2 * $macro_width + $channel}]
+    dict set slice_span $port [list $slice_left [expr {$attr_x + $macro_width}]]
+    set slice_left [expr {$attr_x + $macro_width}]
 }
 
-# Checkpoint macros at the east end of the west region, stacked from the north edge, pins facing the map
+# Checkpoint macros at the east end of the west region, stacked from the north edge, pins facing the map. Their
+# height is no multiple of the M4 pitch, so the lower one cannot abut the upper one and keeps clear of its
+# obstruction instead.
+set macro_stack_gap 0.2
 set y $core_top
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $checkpoint_macros] {
     set height [um [[$inst getMaster] getHeight]]
-    set y [expr {$y - $height}]
-    place_macro -macro_name [$inst getName] -location [list [expr {$port_left - [um [[$inst getMaster] getWidth]]}] $y] -orientation R0 -exact
+    set y [expr {floor(($y - $height - ($y < $core_top ? $macro_stack_gap : 0)) / $m4_pitch + 1e-6) * $m4_pitch}]
+    set x [pin_column_x [expr {$port_left - [um [[$inst getMaster] getWidth]] - $m5_track}] R0]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
 
@@ -117,9 +148,6 @@ proc ports_like {pattern} {
     }
     return $names
 }
-set die_port_left [expr {$port_left}]
-set die_port_right [expr {$port_left + $port_region_width}]
-
 set_io_pin_constraint -pin_names [ports_like rn_*] -region top:[expr {$core_left + 2}]-[expr {$port_left - $macro_width - 2}]
 set_io_pin_constraint -pin_names [concat [ports_like clk] [ports_like rst_n]] -region top:[expr {$port_left - 2}]-[expr {$port_left + 2}]
 set_io_pin_constraint -pin_names [concat [ports_like rt_*] [ports_like sq_*] [ports_like scan_*]] -region left:*

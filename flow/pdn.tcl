@@ -13,12 +13,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -starts_with POWER -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
-add_pdn_stripe -grid core -layer M6 -starts_with POWER -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -starts_with POWER -width $m8_width -spacing $top_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -starts_with POWER -width $m9_width -spacing $top_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 # The deck wants V6 cuts further apart than the generator draws them.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -29,7 +27,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Feed points where the core's grid reaches the block: M9 pins on every second strap crossing of each net
+# Feed points where the core's grid reaches the block: M9 pins on the strap crossings of each net, about
+# 26 um apart in both directions
 proc strap_centres {net layer direction} {
     set centres {}
     foreach swire [$net getSWires] {

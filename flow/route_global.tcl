@@ -9,11 +9,13 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment M6 $m6_routing_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair against the routes, then route the changed nets again
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 connect_supplies

@@ -5,3 +5,14 @@ entries_194,placed,35.3,0,,,,17225,,ENTRIES 194; 80847 placed instances
 entries_196,placed,33.1,0,,,,17272,,ENTRIES 196; 80761 placed instances
 entries_224,placed,30.3,0,,,,18075,,ENTRIES 224; 89517 placed instances
 entries_256,placed,29.8,0,,,,19007,,ENTRIES 256; 96897 placed instances
+place_192,placed,35.5,0,-10.7,,,17097,,ENTRIES 192; density 0.60; 79093 placed instances; check PASS; early sign-off PARTIAL
+route_192_density060,groute,23.6,0,10.0,1695 nets over the west cut,,,,global route failed at the port-0/checkpoint wall; west logic spilled east
+route_192_fence,cts,-69.0,-5069,-284.2,10471 nets over the fence,,,,west fence pushed clock buffers out; dropped
+route_192_density072,droute,2.7,0,10.8,0,2675,,,global route passes; detailed route 2675 violations at macro pins of ports 3-5
+route_192_pin_phase,final,8.7,0,7.2,0,109,,,dev build; macro pin columns halfway between M5 tracks; M6 straps at 10.8 um; 108 of 109 violations were macro-to-macro obstruction spacing
+route_192_main,final,17.9,0,4.0,0,73,17071,,main build; 0.04 um gap between abutting columns; M6 adjustment 0.40; extracted SS and FF
+route_192_no_m6,final,30.1,0,9.5,0,1,17071,,no M6 straps; one violation between the stacked checkpoint macros
+route_192_final,final,6.0,0,9.8,0,0,17071,,checkpoint gap 0.2 um; macro leaf slew held; 0 router violations; GDS written
+route_192_slew_repair,final,28.5,0,9.2,0,0,,,dev build with slew repair after global route; 0 router violations in one call; no electrical violations
+route_192_margin40,final,52.7,0,9.5,0,145,,,setup margin 40 ps at placement, tree and global route; router left 145 violations in the west region
+route_192_margin40_routability,final,47.9,0,3.9,0,0,,,routability-driven global placement; 0 router violations in one call

@@ -132,6 +132,7 @@ proc chain_step {net} {
     return $found
 }
 
+set misses_before_chains $misses
 set seen 0
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -160,7 +161,16 @@ if {$seen != $scan_flops} { miss "chains hold $seen of $scan_flops scan flops" }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     miss "chain lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
-pass "scan: $scan_flops flops in [llength $lengths] chains of $lengths"
+if {$misses == $misses_before_chains} { pass "scan: $scan_flops flops in [llength $lengths] chains of $lengths" }
+
+# Threshold mix: SLVT at most 28% of the standard cells
+set counts {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set slvt [expr {100.0 * [dict get $counts SL] / $cells}]
+if {$slvt > 28.0} { miss [format "SLVT share %.1f%% of %d cells" $slvt $cells] } else { pass [format "SLVT share %.1f%% of %d cells" $slvt $cells] }
 
 # Routing layers: signals up to M7, supply pins on M9 only
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {

@@ -2,10 +2,15 @@
 include = "signoff/srn.limits.toml"
 design = "design.json"
 
+# Another layout, such as a saved copy of a run, is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+netlist = "build/flow/synth"
+
 [files]
-synth = "build/flow/synth/srn.v"
-def = "build/flow/final/srn.def"
-gds = "build/flow/final/srn.gds"
+synth = "$netlist/srn.v"
+def = "$layout/srn.def"
+gds = "$layout/srn.gds"
 
 # The kit's register-file models have other ports than its LEF, so the project
 # models both macros itself.
