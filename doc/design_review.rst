@@ -7,11 +7,13 @@ Each finding below was shown with a failing case and led to a fix in the
 plan or in the interface specification. The last column names the test or
 run that covers the fix.
 
-Bench runs are started with ``make bench`` (all runs) or ``make bench
-RUN=<name>`` (one run). The ``review`` run prints ``REVIEW <n> PASS`` for
-each finding it covers, and the ``cases`` run prints ``CASE <n> PASS``.
-Items marked "not yet run" belong to stages the flow has not reached, and
-their results will be recorded in runs/.
+``make bench`` runs all twelve bench runs as sign-off runs them
+(``workload``, ``reset``, ``review``, ``cases``, ``pool``, ``squash``,
+``fill``, ``translate``, ``config``, ``sweep`` and ``random`` with seeds 1
+and 2), and ``make sim RUN=<name>`` runs one of them in the simulator. The
+``review`` run prints ``REVIEW <n> PASS`` for each finding it covers, and
+the ``cases`` run prints ``CASE <n> PASS``. Items marked "not yet
+recorded" are checks whose result is not yet in runs/.
 
 Plan review
 -----------
@@ -32,7 +34,7 @@ Plan review
        can take again, and entry 4 is never freed.
      - critical
      - The checkpoint holds the map after lane ``rn_ckpt_lane``.
-     - ``make bench RUN=review``, finding 1 (after the restore DS is 40,
+     - ``make sim RUN=review``, finding 1 (after the restore DS is 40,
        ES is 4, entry 41 frees once and entry 4 stays held)
    * - 2
      - A group loads ES in lane 1 (40 replaces 4) and FS in lane 6, and
@@ -42,7 +44,7 @@ Plan review
      - critical
      - Committed map per thread, written by retiring segment loads.
        ``sq_restore`` can restore from it.
-     - ``make bench RUN=review``, finding 2 (restore from the committed map
+     - ``make sim RUN=review``, finding 2 (restore from the committed map
        mid-group, drain, FREE returns to ENTRIES minus 12)
    * - 3
      - A null SS loaded at CPL 0 in 64-bit mode, and a real-mode load of
@@ -51,7 +53,7 @@ Plan review
      - Fill lanes carry the processor mode. Real and virtual-8086 loads
        take selector times 16 with no checks, and 64-bit mode accepts a
        null SS below CPL 3.
-     - ``make bench RUN=review``, finding 3 (both fills, each followed by a
+     - ``make sim RUN=review``, finding 3 (both fills, each followed by a
        translation with no fault and the expected base)
    * - 4
      - In 64-bit mode an FS base above 4 GiB with a 32-bit address size
@@ -60,7 +62,7 @@ Plan review
      - major
      - Requests carry ``tp_mode64``. In 64-bit mode there is no limit,
        attribute or wrap step for any address size.
-     - ``make bench RUN=review``, finding 4 (FS and GS, 32-bit address size,
+     - ``make sim RUN=review``, finding 4 (FS and GS, 32-bit address size,
        64-bit mode)
    * - 5
      - The free list offers the two lowest free entries, both in bank 0.
@@ -68,9 +70,12 @@ Plan review
      - major
      - One free vector and registered candidates per bank. A pair comes
        from one bank only when the other bank is empty.
-     - ``make bench RUN=review``, finding 5, and ``make bench RUN=workload``
+     - ``make sim RUN=review``, finding 5, and ``make sim RUN=workload``
        (``fills_per_cycle`` 2.00, and the assertion that no same-bank pair
-       is offered while the other bank has a free entry)
+       is offered while the other bank has a free entry). The ``sweep`` run
+       checks that one-load groups with both banks free use both banks, and
+       every run ends with a check that one-load groups did not all take
+       one bank.
    * - 6
      - A restore at cycle 200 writes the map at the same edge as the DS load
        of a group accepted at 201, and a wrong-path group written after the
@@ -78,7 +83,7 @@ Plan review
      - high
      - The restore wins at a shared edge, ``rn_ready[t]`` is low in r+1 and
        r+2, and groups from r+3 see the restored map.
-     - ``make bench RUN=review``, finding 6 (same-thread groups offered at
+     - ``make sim RUN=review``, finding 6 (same-thread groups offered at
        r+1, r+2 and r+3, each loading DS, then a lookup and a drain)
    * - 7
      - With clock gates per group and a synchronous reset, no gate is
@@ -97,7 +102,7 @@ Plan review
      - medium
      - Rename returns the flat bit per lane and the request carries it
        (``tp_flat``).
-     - ``make bench RUN=review``, finding 8 (a store renamed before a
+     - ``make sim RUN=review``, finding 8 (a store renamed before a
        flat-bit packet and translated after it)
    * - 9
      - At 384 entries a bank has 192 rows, and a 7-bit row address makes
@@ -106,11 +111,12 @@ Plan review
      - ceil(ENTRIES/2/rows) macros per bank, selected by the row's upper
        bits. Elaboration stops if a row does not fit, and the floorplan
        finds a slice's macros by query.
-     - ``make bench RUN=review``, finding 9, at the default size, and
-       ``make bench-sizes`` (the review run at ENTRIES 96, 258 and 384,
-       each entry filled with a distinct base and translated on all
-       ports). The sign-off bench keeps the default size, and the other sizes
-       are outside sign-off.
+     - ``make sim RUN=review``, finding 9, and ``make sim RUN=sweep``
+       (all 192 entries allocated, used, released and freed) at the
+       default size, and ``make bench-sizes`` (the review, fill and
+       translate runs at ENTRIES 96, 258 and 384, each entry filled with a
+       distinct base and translated on all ports). The sign-off bench keeps
+       the default size, and the other sizes are outside sign-off.
    * - 10
      - A plain count update comes to about 1,050 ps derated at SS against
        922 ps, and about 1,260 ps with raises taken from the lookup.
@@ -119,10 +125,15 @@ Plan review
      - Raises from the six map registers and two candidates, retire and
        squash pointers predecoded before their input registers, count in
        carry-save form with the zero test in the look-ahead cycle.
-     - ``make trial`` (entry state and rename map synthesized and placed
-       alone at SS, each count register with positive slack, recorded in
-       runs/), ``signoff run signoff/srn.toml --early`` on the placed
-       database, and the SLVT share in ``scripts/check_floorplan.tcl``
+     - ``make trial`` at 256 entries: all 4,352 count registers met, the
+       worst at +61.0 ps, SLVT 4.1% placed (runs/trial_entry_state.rst).
+       Full block at 192 entries: the count registers are the worst
+       endpoints at placement, at +30.6 ps (runs/entries.rst), and the
+       early sign-off passes every item it runs (runs/early_signoff.rst).
+       ``scripts/check_floorplan.tcl`` holds the SLVT share to 28%. The
+       ``sweep`` run takes every entry's count up to 144 uses and back,
+       and catches count-logic faults in single entries. Not yet recorded:
+       sign-off timing on the routed block.
    * - 11
      - One macro (50 fF of clock pins) on a BUFx4 register leaf doubles the
        leaf's delay at SS and takes its TT slew to 147 ps against 60 ps,
@@ -130,8 +141,12 @@ Plan review
      - high
      - Each macro gets a leaf buffer driving only its two clock pins,
        sized to arrive at the mean.
-     - Skew report of the clock-tree stage and the sign-off ``clocks`` item
-       on the first routed run (not yet run)
+     - Macro clock report of the clock-tree stage. In the main build all
+       30 macros arrive within -15 and +21 ps of the mean register
+       arrival at SS, with a clock pin slew of 47.7 ps at TT, and the
+       port registers lie within 46.6 ps of the mean (runs/route_first.rst).
+       Not yet recorded: the sign-off ``clocks`` item. See also later
+       finding 3.
    * - 12
      - 73 mW of macros and about as much logic in 380 x 76 um is about
        5 W/mm2. A 50 um feed pitch on M9 then gives about 8.5% drop against
@@ -139,9 +154,10 @@ Plan review
      - medium
      - Strap widths and feed pitch derived for this density with margin
        (about 26 um point feeds for 2.4%), checked before the grid freezes.
-     - Grid analysis in the floorplan stage (``make floorplan``, report in
-       build/flow), fed only at the chosen points, and the sign-off ``ir``
-       item (not yet run)
+     - Grid analysis in the floorplan stage (``make floorplan``), fed only
+       at the 45 feed points of each net: 1.50% on VDD and 1.52% on VSS in
+       the main build, with no M6 straps (runs/power_grid.rst). Not yet
+       recorded: the sign-off ``ir`` item at the workload's power.
    * - 13
      - Bottom-up, the first west region holds about 62% of its free area
        while the port channels sit at 21%. With 8 to 24% growth the west
@@ -150,8 +166,14 @@ Plan review
      - Channels narrowed to about 13 um (19 um for the fill slice), west
        region widened to about 165 um, starting near 48%.
      - Per-region utilization from the placement check
-       (``scripts/check_floorplan.tcl``, run by ``make place``), and the
-       global-route overflow map (not yet run)
+       (``scripts/check_floorplan.tcl``, run by ``make place``), which
+       passes on the main build and fails on an unfinished placement
+       (runs/check_floorplan_fail.rst). The trial showed the west logic
+       larger than counted, and at 192 entries it fills 57% of a west
+       region of about 178 um. Global routing overflowed at density 0.60
+       and closes at 0.72, with the worst gcell at 108% of its
+       detailed-routing capacity (runs/placement_density.rst, later
+       finding 1).
 
 The same review found the port wire budgets (402 to 542 ps), the macro
 read stage (240 ps derated), the c+1 and c+3 translation stages, the macro
@@ -181,7 +203,7 @@ interface at cycle level.
      - high
      - Only FS and GS add their base in 64-bit mode (interface
        specification, section Translation), and the port RTL follows.
-     - ``make bench RUN=cases``, case 1
+     - ``make sim RUN=cases``, case 1
    * - 2
      - A restore from the committed map in cycle r could miss a segment
        load retiring in r, leaving the map on the replaced entry, which
@@ -189,7 +211,7 @@ interface at cycle level.
      - critical
      - The restore includes all retirements up to and including r, and
        the committed map is read in r+2.
-     - ``make bench RUN=cases``, case 2
+     - ``make sim RUN=cases``, case 2
    * - 3
      - It was unclear whether a group accepted in the restore cycle is
        dropped or counted. One reading leaks its entries, the other wraps a
@@ -197,29 +219,89 @@ interface at cycle level.
      - high
      - The group is renamed, counted and answered, and only its map update
        is overwritten. The ROB squashes it by lanes like any other group.
-     - ``make bench RUN=cases``, case 3
+     - ``make sim RUN=cases``, case 3
    * - 4
      - A FLAT write on a wrong path survives a restore, because neither a
        checkpoint nor the committed map holds flat bits.
      - medium
      - Interface rule: a FLAT write is sent only when no older micro-op of
        the thread can squash. The bench's sender asserts it.
-     - ``make bench RUN=cases``, case 4
+     - ``make sim RUN=cases``, case 4
    * - 5
      - With one candidate per bank, a two-load group cannot be served when
        the other bank is empty, although ``rn_alloc_ok`` promised it.
      - high
      - Two registered candidates per bank.
-     - ``make bench RUN=cases``, case 5
+     - ``make sim RUN=cases``, case 5
    * - 6
      - The fill lane could not tell a task switch from an ordinary load, so
        it gave #GP where the architecture gives #TS.
      - major
      - Fill lanes carry ``fl_task``.
-     - ``make bench RUN=cases``, case 6, and ``make bench RUN=fill``
+     - ``make sim RUN=cases``, case 6, and ``make sim RUN=fill``
 
 Later findings
 --------------
 
-Later work that changes the architecture is reviewed the same way, and its
-findings are added here. None has been recorded yet.
+Faults found by later work are recorded in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 25 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - At 192 entries and a placement density of 0.60, the placer spread
+       about 1,000 um2 of west logic into the port region. Global routing
+       then had 1,695 nets to take across the wall of the checkpoint
+       macros and port 0's base column, where it counted 1,047 tracks,
+       and stopped with congestion.
+     - high
+     - Placement density 0.72, so that the west logic stays at its own
+       utilization. A fence around the west logic was tried and dropped,
+       because the clock tree's buffers then had to stand outside it.
+     - Global routing in every later run (``make route``), worst gcell at
+       108% of its detailed-routing capacity (runs/placement_density.rst)
+   * - 2
+     - The macro columns, flush with a north edge set by utilization, had
+       their pins between M4 tracks, and the router found no access to
+       them. With that fixed, the columns whose pins lay on or beside an
+       M5 track left 2,675 violations, 2,501 of them at the pins of six
+       pool macros.
+     - high
+     - The floorplan raises the core by whole rows until the columns lie
+       on the M4 track grid, moves each column east until its pins lie
+       halfway between two M5 tracks, and keeps a gap of at least 0.04 um
+       between columns that would abut.
+     - Detailed route of the main build with no violation (run
+       route_192_final, runs/route_first.rst)
+   * - 3
+     - In the first detailed route the leaf buffer of one pool macro
+       (port 0, base word, bank 1) was fed from the root of the clock that
+       entry group 1's count gate lets through, because the nearest
+       register leaf lay behind that gate. The macro would read and write
+       only in cycles in which that count group is enabled.
+     - critical
+     - The clock-tree script must feed a macro's buffer only from nets
+       that reach ``clk`` without passing a clock gate. This fix has not
+       landed yet. The script still takes the nearest register leaf of any
+       tree, so a routed netlist can fail until it does.
+     - Found by equivalence checking of the routed netlist (not equivalent
+       after 269 s, runs/equivalence.rst) and by the sign-off ``equiv``
+       item. Covered by ``make equivalence
+       EQ_LAYOUT=build/flow/droute/srn.odb`` on the routed database, which
+       has not yet been run with a fix.
+   * - 4
+     - Gate-level runs start from a random state. The bench judged
+       translation results from the first cycle, before reset had acted,
+       and failed on results that were never asked for.
+     - medium
+     - The bench takes no result until its model knows the state, after
+       the first reset.
+     - The sign-off ``gatesim`` item (every bench run on the synthesized
+       and the final netlist, from three random starts and from all
+       ones)

@@ -15,21 +15,22 @@ Views
 
 The Makefile builds the views that chip integration needs.
 
-===========  ===========================================================
-view         contents
-===========  ===========================================================
-GDS          the routed block merged with the kit's cells and macros
-LEF          abstract with outline, pins, supply pins and obstructions
-Liberty      timing model of the ports at the sign-off corners
-netlist      final Verilog netlist
-SPEF         parasitics extracted from the routed block
-SDC          constraints of the ``func`` and ``shift`` modes
-===========  ===========================================================
+===========  ===========================================================  ================
+view         contents                                                     target
+===========  ===========================================================  ================
+GDS          the routed block merged with the kit's cells and macros      ``make final``
+DEF          the routed block with fill                                   ``make final``
+LEF          abstract with outline, pins, supply pins and obstructions    ``make views``
+Liberty      timing model of the ports at the sign-off corners            ``make views``
+netlist      final Verilog netlist                                        ``make views``
+SPEF         parasitics extracted from the routed block                   ``make views``
+SDC          constraints of the ``func`` and ``shift`` modes              in constraints/
+===========  ===========================================================  ================
 
-``make views`` builds all of them. They land under build/ once the flow has
-written them, at the paths that the ``views`` target gives. The base
-revision and the revision with the late change are both delivered, each
-with its views.
+``make final`` writes build/flow/final/srn.gds and srn.def, and ``make
+views`` writes the rest under build/, at the paths that the target gives.
+The base revision and the revision with the late change are both
+delivered, each with its views.
 
 Pins
 ----
@@ -40,7 +41,7 @@ pins                                  edge                                     l
 ``rn_`` (rename channel)              north, over the west region              M5
 ``clk``, ``rst_n``                    north, at the boundary of the west and   M5
                                       port regions
-``tp_`` (translation ports)           south, each port under its slice     M5
+``tp_`` (translation ports)           south, each port under its slice         M5
 ``fl_`` (fill), ``tp_ready``          south, middle of the port region         M5
 ``rt_`` (retire), ``sq_`` (squash)    west                                     M4
 ``scan_en``, ``scan_in``,             west                                     M4
@@ -58,8 +59,8 @@ Clock and reset
 10 ns in the shift mode. The port budgets below count from the mean clock
 arrival at the block's registers. To balance the block's registers with
 the core's, the chip's clock tree delivers ``clk`` at the pin earlier by the
-block's insertion delay. The Liberty view's clock arcs include that delay,
-and runs/ holds its measured value once the clock tree is built.
+block's insertion delay. The clock-tree stage reports that delay, and the
+Liberty view's clock arcs include it.
 
 ``rst_n`` is active low and synchronous to ``clk``. It must be low for at
 least four cycles, and it has the 520 ps budget. The whole block resets
@@ -96,7 +97,8 @@ location after placement. The kit's scan flops have only a QN output, so
 each flop inverts the shifted data, and a chain's output is the input
 inverted once per flop in the chain. The pattern generator therefore needs
 each chain's length and order, which come from the scan-stitch stage of
-``make place``.
+``make place``. At 192 entries the chains hold 666 or 667 flops, and the
+four chains of 667 invert.
 
 Rules for the sender
 --------------------
@@ -111,33 +113,29 @@ Power
 -----
 
 The supply pins, VDD and VSS, are on M9. The block's grid is fed only
-where the core's grid reaches those pins, and the static drop is analysed
-and signed off with those feed points as the only sources. The core's grid
-must therefore connect to the block at every feed point that the
-power-grid stage lists. Connecting at more points only lowers the drop,
-while leaving one out invalidates the analysis. The feed points lie about
-26 um apart along the M9 straps (an estimate in the Harriero-SRN design
-plan, section Power grid), and their
-coordinates are in the report that ``make floorplan`` writes under
-build/flow.
+where the core's grid reaches those pins, at 45 feed points per net on the
+M9 strap crossings nearest a 26 um grid. The static drop is analysed and
+signed off with those feed points as the only sources, so the core's grid
+must connect to the block at every feed point that the power-grid stage
+lists. Connecting at more points only lowers the drop, while leaving one
+out invalidates the analysis. ``make floorplan`` writes the coordinates to
+build/flow/pdn/feed_points.csv.
 
-The specification limits static drop to 3% of the supply on each rail,
-which is 21 mV at TT (0.7 V). The drops of the core's grid and of the block
-add, so the 3% is shared out as follows.
+The block is one sign-off level, and the limit of 3% static drop on each
+rail (21 mV at TT, 0.7 V) applies to it by itself, from its own feed points
+to the cell rails. We design the block to 2.4% (16.8 mV). The grid analysis
+on the floorplan database of the main build, at the macros' stated power
+and the plan's estimate for the logic, gives 1.50% on VDD and 1.52% on VSS,
+10.5 mV at the worst point (Harriero-SRN design plan, section Power grid).
+The sign-off ``ir`` item on the routed block, at the power of the workload
+run, gives the final figure, and it has not been recorded yet.
 
-=======================================================  =====  ==========
-part                                                     share  at TT
-=======================================================  =====  ==========
-block, from its feed points to the cell rails            2.4%   16.8 mV
-core grid, up to the block's feed points                 0.6%   4.2 mV
-total                                                    3%     21 mV
-=======================================================  =====  ==========
-
-The block's share is its design target. The drop is measured by the
-sign-off ``ir`` item on the routed block, at the power of the workload
-run, and recorded in runs/. Should it exceed 2.4%, the core's share is
-reduced by the difference.
+These figures take the nominal supply at every feed point. The core's grid
+above the block must deliver that supply at the feed points, so any drop
+in the core's grid up to them is outside the block's 3% and is the core's
+to budget.
 
 The grid is sized for 73 mW in the 30 macros (2.5 mW per 128x64 and
 1.5 mW per 64x64) and an estimated as much again in the logic. The
-sign-off ``power`` item gives the measured figure (runs/).
+sign-off ``power`` item gives the measured figure, which will be recorded
+in runs/.

@@ -13,9 +13,9 @@ in a strip between the rename block to the north and the load-store unit to
 the south, and the reorder buffer (ROB) reaches it from the west. Everything
 seen at the pins, cycle by cycle, is in the Harriero-SRN interface
 specification. This plan covers how the block is built. Figures marked as
-estimates come from the plan's counts, and the measured figures are kept
-in runs/, which holds the table of runs and a record of each run that
-decided something.
+estimates come from the plan's counts. Measured figures are kept in runs/,
+which holds the table of runs and a record of each run that decided
+something, and this plan names the run that each one comes from.
 
 The requirements set these figures, and the bench's workload run
 measures them.
@@ -74,8 +74,8 @@ allocation candidates, which between them hold every entry a group can
 name. Each entry matches at most one of these eight targets, and the
 target's lane count (0 to 8) is computed beside the map read. Retire and
 squash pointers are predecoded into two 4-to-16 one-hot fields between the
-pin and the input register and broadcast across the region. The count can
-be held in carry-save form, with its zero test moved into the free list's
+pin and the input register and broadcast across the region. The count is
+held in carry-save form, with its zero test moved into the free list's
 look-ahead cycle, so that no carry chain sits in the loop.
 
 An entry frees once it is released, its count is zero and its fill or
@@ -93,9 +93,16 @@ take the last R entries.
 Memories
 --------
 
-The pool has ENTRIES entries, 256 by default, and the requirements accept
-96 to 384. Each translation port reads its own copy of the pool. A copy is
-two words per entry, each word split into two banks.
+The pool has ENTRIES entries, 192 by default, and the requirements accept
+96 to 384. The block is sized for about 80,000 placed instances, and each
+entry costs about 290 of them, so we took the size whose placement came
+nearest. At 192 entries the block places 79,427 instances, and 194 and 196
+entries land 760 to 850 over (runs/entries.rst, runs entries_192 to
+entries_256). 192 is also a multiple of 64, so the free list and the
+decoders have no partial groups.
+
+Each translation port reads its own copy of the pool. A copy is two words
+per entry, each word split into two banks.
 
 =====================  ===========  =========  ========================================
 kit macro              size (um)    count      holds
@@ -105,31 +112,36 @@ fakeregfile_64x64      8.36 x 28.0  2          checkpoints, one per thread
 =====================  ===========  =========  ========================================
 
 The base word is base[63:0]. The attribute word holds the limit after
-granularity scaling (32 bits), type, S, DPL, P, AVL, L, D/B, G, the fill's
-unusable mark and the selector, which is 61 bits. A checkpoint row holds
-the six entry indices of one thread's map, 48 bits at 256 entries and 54
-at 384.
+granularity scaling, the descriptor's attribute bits, the fill's unusable
+mark and the selector (its layout is in section Late change). A
+checkpoint row holds the six entry indices of one thread's map, 48 bits
+from 129 to 256 entries (the default included) and 54 bits above.
 
 Bank b of a word holds the entries whose index has bit 0 equal to b, at
 row index[EW-1:1]. Fill lane b writes bank b only. A macro has 64 rows
 when ENTRIES is 128 or less and 128 rows above, and a bank of ENTRIES/2
 rows uses ceil(ENTRIES/2/rows) macros selected by the row's upper bits.
+At the default a bank's 96 rows fit one 128x64 macro, and rows 96 to 127
+are unused.
 
 =======  ==========  ===========  ===============  ==============
 ENTRIES  bank rows   macro        macros per bank  pool macros
 =======  ==========  ===========  ===============  ==============
 96       48          64x64        1                28
 128      64          64x64        1                28
+192      96          128x64       1                28
 256      128         128x64       1                28
 258      129         128x64       2                56
 384      192         128x64       2                56
 =======  ==========  ===========  ===============  ==============
 
 Elaboration stops when ENTRIES is odd, outside 96 to 384, or gives a row
-that does not fit. Above 256 the floorplan script finds a slice's macros by
-query and places them in as many columns as the height allows. All macros
-get ``clk`` on both clock pins, the wrapper ties the write mask high, and
-the macros are not reset.
+that does not fit. Above 256 entries a bank takes two macros. The floorplan
+script finds a slice's macros by query, stacks all of a word's macros in
+one column and raises the core height to hold them. The layout has only
+been run from 192 to 256 entries, and the other sizes are checked by the
+bench alone (``make bench-sizes``). All macros get ``clk`` on both clock
+pins, the wrapper ties the write mask high, and the macros are not reset.
 
 Clocking
 --------
@@ -149,24 +161,33 @@ taken at TT.
 
 Clock gates are ICG cells behind ``srn_clock_gate``, with their test enable
 on ``scan_en``. They gate groups of counters, the port pipelines, the fill
-registers and the status counters. The region's registered reset is ORed
-into each gate's enable, because a synchronous reset would otherwise not
-reach a gated register.
+registers and the status counters, 63 gates in all at 192 entries
+(runs/equivalence.rst). The region's registered reset is ORed into each
+gate's enable, because a synchronous reset would otherwise not reach a
+gated register.
 
 Each macro clock pin is 25 fF, 50 fF per macro and 1.5 pF for all 30, which
-is too much load for a register leaf. After the register tree is built,
-each macro gets a leaf buffer that drives only its two clock pins. The
-buffer is fed from the parent of the nearest register leaf and sized so that
-the macro clock arrives at the mean register arrival at SS and at FF.
+is too much load for a register leaf. The macros are left off the register
+tree while it is built. Each macro then gets a leaf buffer beside its clock
+pins that drives only those two pins. The buffer is fed from the net above
+the nearest register leaf, or from a net up to three levels higher, and the
+feed and buffer size are chosen so that the macro clock arrives nearest the
+mean register arrival with a slew of at most 70 ps at SS (under the 60 ps
+sign-off limit at TT). The feed must lie on the ungated part of the tree.
+A leaf behind a clock gate would clock the macro only in the cycles in
+which that gate is enabled (design review, section Later findings).
 
-======================================  ===========================
-target                                  value
-======================================  ===========================
-skew at the flops                       30 ps or less
-port registers against mean arrival     within 5% of the period
+======================================  ===========================  ==========================
+target                                  value                        route_192_final
+======================================  ===========================  ==========================
+skew at the flops                       30 ps or less                not recorded in runs/
+port registers against mean arrival     within 5% of the period      within 46.6 ps
                                         (47.6 ps)
-macro clock pins                        at the mean arrival
-======================================  ===========================
+macro clock pins                        at the mean arrival          -15 to +21 ps at SS
+macro clock pin slew                    60 ps at TT                  47.7 ps at TT
+======================================  ===========================  ==========================
+
+The last column is the main build's clock tree (runs/route_first.rst).
 
 Reset
 -----
@@ -185,42 +206,89 @@ Scan is full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` and all scan pins on the west edge.
 After the floorplan all flops are swapped to the kit's scan flops. These
 have only a QN output, and the data is inverted at each flop of a chain.
-The chains are stitched by location after the first global placement, at
-about 500 flops per chain (estimate, from about 8,000 flops).
+The chains are stitched by location after the first global placement. The
+placed block at 192 entries has 10,660 scan flops in twelve chains of 666
+and four of 667 (runs/scan_shift.rst).
 
 Floorplan
 ---------
 
 The outline is a rectangle of about 5:1, set from 56% utilization of the
-synthesized cells plus macros. It is split into a west region and a port
-region, with macros flush with the north core edge.
+synthesized cells plus macros. The height is then raised by whole rows
+until a column of pool macros flush with the north edge has its lower edge
+on the M4 track grid (0.048 um), because only then do the macros' pins lie
+on M4 tracks (runs/route_first.rst). The core is split into a west region
+and a port region, with all macros flush with the north core edge.
 
-=======  =========  ==============================================================
-region   width      contents
-=======  =========  ==============================================================
-west     ~165 um    entry state, free list, rename map, configuration, the two
-                    checkpoint macros at its east end
-port     ~215 um    seven port slices in port order from west to east, fill
-                    logic in the middle
-=======  =========  ==============================================================
+=======  ==============================================================
+region   contents
+=======  ==============================================================
+west     entry state, free list, rename map, configuration, the two
+         checkpoint macros at its east end
+port     seven port slices in port order from west to east, fill
+         logic in the middle
+=======  ==============================================================
 
-In the west region the retire and squash registers sit at the west edge and
-the rename channel's pins and the map sit at the north edge above the
-counters. Keeping all 256 counters in one compact region limits the pointer
-broadcast to about 165 um.
+The outline came out larger than the plan's estimate (section Sizes and
+margins), mainly because the west logic synthesizes larger than counted.
 
-A port slice has two macro columns facing a channel of about 13 um. The
-west column holds the base word and is mirrored so that its pins face east.
-The east column holds the attribute word, unmirrored, with pins facing
-west. In each column bank 0 sits above bank 1, abutted. The two columns
-are 67.2 um tall, which leaves a band of about 9 um under the macros for
-the port's registers and pin buffers, directly above its own pins. The
-port's logic fills the channel. The slice of port 3, in the middle of the
-region, holds the fill logic and has a 19 um channel.
+======================  ==============  ===============  ===============
+figure                  plan estimate   entries_192      main build
+======================  ==============  ===============  ===============
+synthesized cells       7,800 um2       8,933 um2        8,907 um2
+core                    380 x 76 um     392.5 x 78.6 um  390.6 x 78.8 um
+west region width       165 um          178.4 um         175.8 um
+port region width       215 um          214.1 um         214.8 um
+band under the macros   about 9 um      11.4 um          11.6 um
+======================  ==============  ===============  ===============
 
-=====================  ==================================  ========  ===========
-pins                   edge                                layer     count (256)
-=====================  ==================================  ========  ===========
+The entries_192 figures are from runs/entries.rst. The main build is run
+route_192_final in runs/runs.csv. Its core is the one in
+runs/power_grid.rst, and its region widths come from the floorplan report
+of that build. Its core is slightly taller and narrower than in
+entries_192 because of the M4 track alignment.
+
+In the west region the retire and squash registers sit at the west edge,
+and the rename channel's pins and the map sit at the north edge above the
+counters. Keeping all counters in one compact region limits the pointer
+broadcast to the region's width, about 176 um.
+
+The port slices follow each other from west to east in port order. A slice
+has two macro columns facing a channel of 13 um. The west column holds the
+base word and is mirrored so that its pins face east. The east column
+holds the attribute word, unmirrored, with pins facing west. In each column
+bank 0 sits above bank 1, abutted. The attribute column of one slice stands
+back to back with the base column of the next, so that their pin sides face
+away from each other, each into its own channel. Each column is moved east
+until its pin column lies halfway between two M5 tracks, since the router
+drops its vias inside the macro where a track runs through the pins
+(runs/route_first.rst). Columns that would then abut keep a gap of at
+least 0.04 um, so that the two macros' obstructions meet the spacing rules.
+The columns are 67.2 um tall, and the band under them holds the port's
+registers and pin buffers, directly above its own pins. The port's logic
+fills the channel. The slice of port 3, in the middle of the region, holds
+the fill logic and has a 19 um channel.
+
+The two checkpoint macros stand at the east end of the west region, stacked
+from the north edge with their pins facing west, towards the map. Their
+height (28 um) is no multiple of the M4 pitch, so the lower one keeps a gap
+of 0.2 um below the upper one instead of abutting it.
+
+The west logic takes 7,733 um2 at 192 entries, 57% of the west region's
+13,507 um2 of rows, where the plan counted 5,840 um2 at 256 entries
+(runs/placement_density.rst). At a placement density of 0.60 the placer
+spread about 1,000 um2 of it into the port region, and global routing
+overflowed at the wall that the checkpoint macros and port 0's base column
+form. A density of 0.72 lets the west logic stay at its own utilization,
+and global routing then closes. About 1,600 um2 of west logic still sits in
+port 0's slice and the register band below the wall. The placement check
+(``scripts/check_floorplan.tcl``) holds every region to 75% of its rows. If
+the west region grows, the ratio of west to port width is the first thing
+to revisit, since the port channels use about a third of their rows.
+
+=====================  ==================================  ========  =========
+pins                   edge                                layer     count
+=====================  ==================================  ========  =========
 ``rn_``                north, over the west region         M5        336
 ``clk``, ``rst_n``     north, at the region boundary       M5        2
 ``tp_``                south, each port under its slice    M5        1,044
@@ -228,19 +296,23 @@ pins                   edge                                layer     count (256)
 ``rt_``, ``sq_``       west                                M4        388
 ``scan_``              west                                M4        33
 none                   east
-=====================  ==================================  ========  ===========
+=====================  ==================================  ========  =========
 
-The south edge is the most crowded. A port slice is 29.7 um wide and holds
-149 pins, and at two M5 tracks per pin (0.096 um) it has room for about
-300. The fill's 319 pins share the middle 52 um with port 3's, 469 pins
-against about 540 places.
+The counts hold for an 8-bit entry index, which covers 129 to 256 entries
+and so the default. The south edge is the most crowded. A port slice is
+about 30 um wide and holds 149 pins, and at two M5 tracks per pin
+(0.096 um) it has room for about 300. The fill's 319 pins share the middle
+52 um with port 3's, 469 pins against about 540 places (estimate).
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps over the logic, M5 straps
-over the macros to reach their M4 supply pins, and M8 and M9 straps. The
-supply pins (VDD and VSS) are on M9.
+The grid has M1 and M2 rails, M5 straps over the rows and the macros, and
+M8 and M9 straps, each at 5.4 um per net. The M5 straps also reach the
+macros' M4 supply pins, and they join the M8 straps through stacked vias.
+M6 has no straps, because it is the only horizontal routing layer over the
+pool macros and carries the fill's write buses there (runs/route_first.rst,
+section M6 over the macros). The supply pins (VDD and VSS) are on M9.
 
 The grid is sized from the power density, not from defaults.
 
@@ -251,7 +323,8 @@ pool macros                                28 x 2.5 mW = 70 mW
 checkpoint macros                          2 x 1.5 mW = 3 mW
 all macros                                 73 mW
 logic (estimate)                           about as much again, 73 mW
-block (estimate)                           ~146 mW in 0.029 mm2, ~5 W/mm2
+block (estimate)                           ~146 mW in 390.6 x 78.8 um,
+                                           4.7 W/mm2
 supply current at TT 0.7 V (estimate)      ~210 mA
 limit                                      3% of the rail, 21 mV
 design target                              2.4%, 16.8 mV
@@ -259,34 +332,41 @@ design target                              2.4%, 16.8 mV
 
 On the kit's M9 mesh a 50 um feed pitch read 2.7% drop at 1.6 W/mm2. At
 fixed pitch the drop scales with the current density, which gives about
-8.5% here (2.7% x 5/1.6). For a given density the drop of a mesh fed at
-points scales roughly with the square of the pitch, so 2.4% needs a pitch
-of about 50 x sqrt(2.4/8.5), or 26 um. Over 380 x 76 um that is about 15 by
-3 feed points, each carrying about 5 mA. Feeds the size of a pad lower the
-drop near each feed and reach 2.4% at about 38 um. Both pitches are
-estimates.
+8.5% at the 5 W/mm2 first estimated (2.7% x 5/1.6). For a given density the
+drop of a mesh fed at points scales roughly with the square of the pitch,
+so 2.4% needs a pitch of about 50 x sqrt(2.4/8.5), or 26 um, each feed
+carrying about 5 mA. These are estimates.
 
-The physical flow derives the exact strap widths and feed pitch and checks
-them with the grid analysis on the floorplan database, fed only at the feed
-points, before the grid is frozen. Those feed points are the places where
-the core's grid reaches the block, and the Harriero-SRN integration notes
-give the rule for them.
+The block is fed only at M9 pins where the core's grid meets it, one on
+the strap crossing of each net nearest a 26 um grid, 45 per net. The grid
+analysis on the floorplan database takes these pins as the only sources,
+with the macros at their stated power and the logic's estimate spread over
+the rows. For the main build it gives 1.50% on VDD and 1.52% on VSS
+(10.5 mV worst), against the 2.4% target (runs/power_grid.rst, grid without
+M6 straps). The sign-off ``ir`` item on the routed block, at the power of
+the workload run, has not been recorded yet. The feed points are where the
+core's grid reaches the block, and the Harriero-SRN integration notes give
+the rule for them.
 
 Sizes and margins
 -----------------
 
-All figures in this section are estimates from the plan and are
-re-measured at the first synthesis and placement (runs/).
+The figures in this section are the plan's estimates unless a run is
+named. The area estimate was made for 256 entries, the default at the
+time, and it still shows how the outline scales over the accepted range.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
 About 8,000 flops at 0.36 um2 and 60,000 gates at 0.075 um2 come to about
-7,400 um2. We plan with 7,800 um2 to leave room for clock gates, taps and
-the buffers that placement adds.
+7,400 um2. We planned with 7,800 um2 to leave room for clock gates, taps and
+the buffers that placement adds. Synthesis gave more: 12,300 registers and
+81,514 cells at 256 entries, and 10,664 registers and 67,330 cells
+(8,933 um2) at 192 (runs/entries.rst). The measured outline is in section
+Floorplan.
 
 =======================================  ====================================
-quantity                                 value
+quantity                                 estimate at 256 entries
 =======================================  ====================================
 cells                                    7,800 um2
 pool macros                              28 x 8.36 x 33.6 = 7,865 um2
@@ -298,18 +378,24 @@ west region                              165 um
 port region                              6 x 29.72 + 35.72 = 214 um
 =======================================  ====================================
 
+From 130 to 256 entries the pool is 28 macros of 128x64, so between
+those sizes only the cells change. Above 256 the pool doubles to 56 macros
+and every column doubles in height, so at 384 entries the core height is
+set by the macro columns rather than by utilization.
+
 Counted bottom-up, the entries take about 4,740 um2 and the rest of the
 west region about 1,100 um2. The port region gets the remainder.
 
-======  ===========  ================  ===========  =====================
-region  cells (um2)  free area (um2)   utilization  with 8 to 24% growth
-======  ===========  ================  ===========  =====================
-west    5,840        12,072            48%          52 to 60%
-port    1,960        8,475             23%          25 to 29%
-======  ===========  ================  ===========  =====================
+======  ===========  ================  ===========  =====================  ================================
+region  cells (um2)  free area (um2)   utilization  with 8 to 24% growth   measured at 192
+======  ===========  ================  ===========  =====================  ================================
+west    5,840        12,072            48%          52 to 60%              7,733 um2, 57% of 13,507 um2
+port    1,960        8,475             23%          25 to 29%              1,351 um2 of port and fill logic
+======  ===========  ================  ===========  =====================  ================================
 
 The free area of the west region is 165 x 76 um less the checkpoint macros,
-and that of the port region is 215 x 76 um less the pool macros.
+and that of the port region is 215 x 76 um less the pool macros. The last
+column is from runs/placement_density.rst.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -337,14 +423,20 @@ Count-update loop
 The count loop has 922 ps. After clock-to-output, setup and the 5% derate,
 roughly 800 ps of logic remains (estimate). A plain structure (decoded
 pointers broadcast across the region, three 8-input popcounts and a 9-bit
-add) comes to about
-1,050 ps derated at SS, and about 1,260 ps when the raises are taken from
-the lookup. The structure described under Units and pipeline removes the
-pointer decode, the lookup and the carry chain from the loop. Making all
-cells SLVT would not close the plain structure and would exceed the
-28% SLVT share. We confirm the loop with ``make trial``, which synthesizes and
-places the entry state and rename map alone at SS before the rest of the
-RTL is final (runs/).
+add) comes to about 1,050 ps derated at SS, and about 1,260 ps when the
+raises are taken from the lookup. The structure described under Units and
+pipeline removes the pointer decode, the lookup and the carry chain from
+the loop. Making all cells SLVT would not close the plain structure and
+would exceed the 28% SLVT share.
+
+``make trial`` synthesizes and places the entry state and rename map alone
+at SS. At 256 entries every one of the 4,352 count registers met timing,
+the worst at +61.0 ps, with an SLVT share of 4.1% after placement
+(runs/trial_entry_state.rst). In the full block at 192 entries the count
+registers are still the worst endpoints at placement, at +30.6 ps
+(runs/entries.rst). The main build closes with +6.0 ps on the router's own
+extraction (run route_192_final). Sign-off's timing on the routed block
+has not been recorded in runs/ yet.
 
 Macro read stage
 ~~~~~~~~~~~~~~~~
@@ -369,29 +461,67 @@ lane. A lane's write bus is 64 base bits, 64 attribute bits, 7 address bits
 and a write enable. The two buses run east and west on M6 over their macro
 rows from the middle of the region and drop into each channel. No wire
 runs more than about 107 um. The 272 bus wires take about a quarter of the
-1,050 M6 tracks (0.064 um pitch) over the 67.2 um of macro rows. The write
-bus is registered at the end of f+1 and the macros write at the end of f+2,
-so the broadcast has a full cycle.
+1,050 M6 tracks (0.064 um pitch) over the 67.2 um of macro rows, and the
+grid leaves M6 free for them. The write bus is registered at the end of
+f+1 and the macros write at the end of f+2, so the broadcast has a full
+cycle.
 
 Late change
 -----------
 
 The next stepping takes 64 KiB as the expand-down upper bound when D/B is
-clear (4 GiB otherwise). In this revision the bound is 4 GiB whatever the
-D/B bit, and first silicon handles the case with a microcode assist. The
-check sits in c+3 beside the macros. The D/B bit travels from the
-attribute macro through the bank mux into the c+2 register with the rest of
-the attribute word, and the c+3 compare takes it from there.
+clear, and 4 GiB when it is set. In this revision the bound is 4 GiB
+whatever the D/B bit, and first silicon leaves the 64 KiB case to a
+microcode assist. The change must go in as an ECO on the frozen database.
+Macros, pins, clock tree and power grid stay as they are, and at most 200
+instances may be added or moved.
 
-The change adds, per port, a 16-input OR of bits 31:16 of the end offset
-gated by an expand-down segment with D/B clear, which is about ten cells per
-port and 70 in all (estimate). Macros, pins, clock tree and power grid stay
-frozen, and at most 200 instances may be added or moved. The floorplan
-keeps free sites beside each port's check in the channel so that the new
-cells are placed without moving their neighbours. Any new flop joins an
-existing clock leaf and scan chain. The change is made as an ECO script on
-the frozen database, with its RTL change kept as a patch in eco/, so that
-the base revision still rebuilds from the same checkout.
+D/B reaches each port in the attribute word, which the fill writes into
+every pool copy.
+
+=======  ==================================
+bits     field
+=======  ==================================
+31:0     limit, scaled by G
+35:32    type
+36       S
+38:37    DPL
+39       P
+40       AVL
+41       L
+42       D/B
+43       G
+44       unusable (set by the fill)
+47:45    0, tied
+63:48    selector, RPL included
+=======  ==================================
+
+In ``srn_port`` the bit leaves the attribute macros of the selected bank in
+c+2 (``rdata_out[42]`` of ``u_attr_bank0`` or ``u_attr_bank1``), passes the
+bank mux as ``read_attr[42]`` and ends on the wire ``read_db``. It is not
+registered in this revision, because nothing reads it and synthesis would
+remove an unloaded register. The c+3 check register holds ``check_end``
+(bits 31:0 of eff + size - 1) and ``check_above_4g`` (the end offset or eff
+above 0xFFFF_FFFF). Today the expand-down upper-bound fault is
+``check_above_4g`` alone.
+
+The change adds one register per port, ``check_db <= read_db``, in the
+same clock-gated group as ``check_limit``, and makes the fault::
+
+   down_upper_fault = check_above_4g | (~check_db & |check_end[31:16]);
+
+This is one flop, a 16-input OR and two gates per port, about seven flops
+and 60 cells in all (estimate), against the 200 instances allowed.
+
+Placement keeps free sites for these cells. Each port's ``check_above_4g``
+and ``check_end[31:16]`` registers are padded with ten free sites on their
+east side, and the placement stage reports the free area in a 6 um window
+around each port's check (``late_change_sites.txt``, about 10 um2 per port
+in the main build). The new cells then go in without moving their
+neighbours. Each new flop joins the existing clock leaf of its port's check
+registers and an existing scan chain. The change is made as an ECO script
+on the frozen database, with its RTL change kept as a patch, so that the
+base revision still rebuilds from the same checkout.
 
 Interface rules
 ---------------
