@@ -17,7 +17,8 @@ the pins in cycle c" is captured by the edge at the end of c, and an output
 "in cycle c+2" is driven by a register that was loaded at the end of c+1.
 
 ``EW`` is the width of an entry index, ``$clog2(ENTRIES)``: 7 for 96 to
-128 entries, 8 up to 256 (the default) and 9 above 256. Lane ``i`` of a lane-wide bus holds
+128 entries, 8 from 130 to 256 (the default of 192 among them) and 9 above
+256. Lane ``i`` of a lane-wide bus holds
 bits ``[W*i+W-1 : W*i]`` where ``W`` is the field width. Port ``p`` of the
 translation buses and lane ``b`` of the fill buses follow the same rule.
 
