@@ -119,24 +119,75 @@ final: $(BUILD)/final/srn.gds
 check_floorplan: $(BUILD)/place/srn.odb
 	BUILD=$(BUILD) INPUT=$< $(PNR_CMD) scripts/check_floorplan.tcl
 
+# Routed design, each mode: constraints, legality, supplies, wiring, router violations and extracted slack.
+# signoff/pending may allow router violations (srn:routing) and negative slack (srn:slack).
+ROUTE_CHECK_INPUT ?= $(BUILD)/final/srn.odb
+ROUTE_CHECK_DRC ?= $(BUILD)/droute/drc.rpt
+ROUTE_CHECK_PENDING ?= signoff/pending
+ROUTE_CHECK_MODES := func shift
+
+.PHONY: route-check
+route-check: $(addprefix route-check-,$(ROUTE_CHECK_MODES))
+
+route-check-%: $(ROUTE_CHECK_INPUT) FORCE
+	@mkdir -p $(BUILD)/route_check
+	STAGE=route_check MODE=$* BUILD=$(BUILD) INPUT=$(ROUTE_CHECK_INPUT) DRC_REPORT=$(ROUTE_CHECK_DRC) \
+	PENDING=$(ROUTE_CHECK_PENDING) $(PNR_CMD) -log $(BUILD)/route_check/$*.log scripts/check_route.tcl > /dev/null || \
+	    { grep -E '^(MISS|FAIL|Error)' $(BUILD)/route_check/$*.log; exit 1; }
+	grep -E '^(allowed|PASS)' $(BUILD)/route_check/$*.log
+
 # Any layout script on a stage's database, e.g. make script SCRIPT=x.tcl INPUT=build/flow/place/srn.odb
 .PHONY: script
 script:
 	BUILD=$(BUILD) INPUT=$(INPUT) $(PNR_CMD) $(SCRIPT)
 
-# Picture of the placed layout
+# Pictures of the placed and the final layout
 $(BUILD)/place/srn.png: $(BUILD)/place/srn.odb flow/image.tcl
 	INPUT=$(BUILD)/place/srn.def OUTPUT=$@ $(VIEW_CMD) flow/image.tcl > $(BUILD)/place/image.log 2>&1
 
-.PHONY: image
+# doc/layout.png is generated here from the final DEF and committed for the README: remake it, never edit it.
+doc/layout.png: $(BUILD)/final/srn.odb flow/image.tcl
+	INPUT=$(BUILD)/final/srn.def OUTPUT=$(BUILD)/final/layout.png WIDTH=1200 $(VIEW_CMD) flow/image.tcl \
+	    > $(BUILD)/final/image.log 2>&1
+	cp $(BUILD)/final/layout.png $@
+
+.PHONY: image layout-image
 image: $(BUILD)/place/srn.png
+layout-image: doc/layout.png
+
+# ---------------------------------------------------------------- views
+
+# Hand-off views of the final layout. Each corner's timing model comes from a session of its own, on an SDC
+# without the ports' driving cell.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS)/sdc/srn_func.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(FUNC_SDC) $@
+	grep -v set_driving_cell constraints/srn_ports.sdc > $(@D)/srn_ports.sdc
+
+$(VIEWS)/srn_%.lib: $(BUILD)/final/srn.odb $(VIEWS)/sdc/srn_func.sdc flow/views.tcl
+	STAGE=views VIEW=corner CORNER=$* VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< FUNC_SDC=$(VIEWS)/sdc/srn_func.sdc \
+	    $(PNR_CMD) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null
+
+$(VIEWS)/srn.lef: $(BUILD)/final/srn.odb flow/views.tcl
+	@mkdir -p $(@D)
+	STAGE=views VIEW=common VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< $(PNR_CMD) -log $(VIEWS)/common.log flow/views.tcl > /dev/null
+
+$(VIEWS)/srn.gds: $(BUILD)/final/srn.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEWS)/srn.gds $(VIEWS)/srn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srn_$(corner).lib)
 
 # ---------------------------------------------------------------- entry-state trial
 
-# The trial top wires the entry state to the rename map, with the neighbours' registers as ports. It lives in
-# the build area only, since it is not part of the design.
+# The trial top wires the entry state to the rename map, with the neighbours' registers as ports. It is a flow
+# input, not part of the design, so it stays out of rtl/.
 TRIAL := $(BUILD)/trial
-TRIAL_TOP := $(TRIAL)/srn_trial.v
+TRIAL_TOP := flow/trial_top.v
 TRIAL_RTL := rtl/srn_entry_state.v rtl/srn_entry.v rtl/srn_rename.v rtl/srn_clock_gate.v $(TRIAL_TOP)
 
 $(TRIAL)/synth/inputs.sum: FORCE

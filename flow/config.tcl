@@ -66,6 +66,24 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Ports whose net reaches anything but one buffer: inputs that feed logic, outputs driven by logic or read inside.
+# The clock port feeds the tree, and a tied output does not switch.
+proc unbuffered_ports {} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+        set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+        if {![llength $masters] || [lsearch -glob $masters TIE*] >= 0} continue
+        if {[llength [$net getBTerms]] > 1 || [llength $masters] > 1 && [$bterm getIoType] eq "OUTPUT"
+            || [lsearch -not -glob $masters BUF*] >= 0} {
+            lappend ports [$bterm getName]
+        }
+    }
+    return $ports
+}
+
 proc save_stage {} {
     global build stage_name
     write_db $build/$stage_name/srn.odb
@@ -185,6 +203,9 @@ set m9_width 1.600
 set m9_pitch 5.400
 set m9_offset 2.100
 set top_spacing 1.000
+# Via stacks from the M5 straps to M8 take 7 rows of cuts, so that their M6 and M7 pads stay under the deck's
+# 0.64 um and the cut arrays of V5 to V7 end together.
+set m5_m8_via_rows 7
 set feed_pitch_x 26.0
 set feed_pitch_y 26.0
 set supply_volts 0.70
@@ -208,6 +229,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN*_ASAP
 # region paths about 30 ps slower than the router's.
 set placement_setup_margin 40
 
+# A buffer at every port that switches, as sign-off asks
+set port_buffer BUFx2_ASAP7_75t_L
+
 # Free sites beside each port's expand-down limit check (upper end bits and the 4 GiB test), for the late change
 set late_change_pattern {^gen_port\[(\d+)\]\.u_port\.(check_above_4g|check_end\[(1[6-9]|2[0-9]|3[01])\])}
 set late_change_padding 10
@@ -222,7 +246,10 @@ set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set macro_feed_levels 4
 # Slew at SS that keeps the macros' clock pins under sign-off's 60 ps at TT
 set macro_clock_slew 70
-set hold_margin 10
+# Hold repair aims 16 ps past zero. Extraction read the scan-in hold of the count registers 7 ps worse than the
+# global-route estimate (+10.6 to +3.9 ps at FF), and timing at the next level up reads hold inside a block a few
+# ps worse again.
+set hold_margin 16
 
 # Routing
 set signal_layers M2-M7

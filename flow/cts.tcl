@@ -23,7 +23,29 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Leaf buffers of the register tree, with their places
+# Tree nets that reach clk through buffers alone. A macro must never be fed from behind a clock gate, or it
+# stops with that gate's registers.
+set ungated [dict create $clock_net 1]
+set front [list $clock_net]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set inst [$sink getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL" && ![dict exists $ungated [$term getNet]]} {
+                    dict set ungated [$term getNet] 1
+                    lappend next [$term getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+# Leaf buffers of the register tree on ungated nets, with their places
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match *BUF* [[$inst getMaster] getName]]} continue
@@ -34,12 +56,12 @@ foreach inst [$block getInsts] {
     foreach sink [$net getITerms] {
         if {[[[$sink getInst] getMaster] isSequential] && [[$sink getMTerm] getName] eq "CLK"} { set drives_register 1; break }
     }
-    if {$drives_register} {
-        set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+    set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+    if {$drives_register && [dict exists $ungated [$input getNet]]} {
         lappend leaves [list $inst [$input getNet]]
     }
 }
-if {![llength $leaves]} { error "no register leaf found in the clock tree" }
+if {![llength $leaves]} { error "no ungated register leaf found in the clock tree" }
 
 # Mean arrival of the registers' clock pins at SS, macros and clock gates left out
 proc register_arrivals {} {
@@ -94,7 +116,7 @@ foreach macro $macros {
     set pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name == rclk"]
     set best ""
     set feed $parent
-    for {set level 0} {$level < $macro_feed_levels && $feed ne "NULL"} {incr level} {
+    for {set level 0} {$level < $macro_feed_levels && [dict exists $ungated $feed]} {incr level} {
         [$buffer findITerm A] connect $feed
         foreach master $macro_leaf_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master]
@@ -106,6 +128,7 @@ foreach macro $macros {
         set feed [parent_net $feed]
     }
     lassign $chosen feed master
+    if {![dict exists $ungated $feed]} { error "[$macro getName]: clock feed [$feed getName] passes a clock gate" }
     [$buffer findITerm A] connect $feed
     $buffer swapMaster [[ord::get_db] findMaster $master]
     lappend macro_buffers [list $macro $buffer]

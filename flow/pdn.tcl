@@ -18,7 +18,7 @@ add_pdn_stripe -grid core -layer M9 -starts_with POWER -width $m9_width -spacing
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The deck wants V6 cuts further apart than the generator draws them.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $m5_m8_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros take the M5 straps down to their M4 pins.

@@ -15,6 +15,25 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -instances [get_cells $late_change_cells] -right $late_change_padding
 
+# Port buffers. buffer_ports leaves out scan_en, which the functional mode holds constant but which switches in
+# shift, so that one is put in by hand. Setup repair takes out some of the others unless they are dont_touch.
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
+foreach port [unbuffered_ports] {
+    set name [regsub -all {[^A-Za-z0-9_]} $port _]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [$iterm getInst] }
+    }
+}
+set_dont_touch [get_cells [lmap inst $port_buffers { $inst getName }]]
+
 # Electrical repair, scan enable and long nets included
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -35,6 +54,10 @@ report_worst_slack -min -digits 1 >> $reports/timing.txt
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $reports/timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+set unbuffered [unbuffered_ports]
+set out [open $reports/port_buffers.txt w]
+puts $out "ports without their own buffer: [llength $unbuffered] $unbuffered"
+close $out
 report_design_area > $reports/area.txt
 report_regions $reports/regions.txt
 

@@ -12,9 +12,12 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment M6 $m6_routing_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair against the routes, then route the changed nets again
+# Repair against the routes, then route the changed nets again. Hold comes first as well as last: setup repair
+# is taken back whole where it costs hold slack at an end that already misses, and the routes' estimates leave
+# some scan-in ends below zero.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -14,20 +14,31 @@ SIGNOFF_JOBS ?= 8
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Testbench, then the mutants drawn over the RTL
+# Testbench, coverage, then the mutants drawn over the RTL
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 # Constraints and taps on the placed database
 early: $(BUILD)/place/srn.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/srn.def --out $(SIGNOFF_OUT)/early
 
-# Every check on the finished layout
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/srn
+# The layout rebuilt to GDS, every sign-off check on it, then the project's
+# own checks on the same layout; the target fails when any of them fails
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/srn || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	$(MAKE) route-check || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) bench-sizes || status=1; \
+	$(MAKE) equivalence EQ_LAYOUT=$(BUILD)/final/srn.odb || status=1; \
+	$(MAKE) scan-shift EQ_LAYOUT=$(BUILD)/final/srn.odb || status=1; \
+	exit $$status
 
 # What continuous integration runs on every landing
-ci: tools-present mutants xcheck place early equivalence scan-shift
+# CI proves and shifts the routed netlist, the flow's last
+ci: tools-present mutants xcheck place early final route-check
+	$(MAKE) equivalence scan-shift EQ_LAYOUT=$(BUILD)/final/srn.odb
 
 # Four-state reset simulation from an unknown state (review finding 7)
 .PHONY: xcheck

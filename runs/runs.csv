@@ -1,18 +1,23 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
-trial_entry_state,placed,61.0,0,,,,8388,,entry state and rename map alone at 256 entries; count loop met
-entries_192,placed,30.6,0,,,,17074,,ENTRIES 192; 79427 placed instances
-entries_194,placed,35.3,0,,,,17225,,ENTRIES 194; 80847 placed instances
-entries_196,placed,33.1,0,,,,17272,,ENTRIES 196; 80761 placed instances
-entries_224,placed,30.3,0,,,,18075,,ENTRIES 224; 89517 placed instances
-entries_256,placed,29.8,0,,,,19007,,ENTRIES 256; 96897 placed instances
-place_192,placed,35.5,0,-10.7,,,17097,,ENTRIES 192; density 0.60; 79093 placed instances; check PASS; early sign-off PARTIAL
-route_192_density060,groute,23.6,0,10.0,1695 nets over the west cut,,,,global route failed at the port-0/checkpoint wall; west logic spilled east
-route_192_fence,cts,-69.0,-5069,-284.2,10471 nets over the fence,,,,west fence pushed clock buffers out; dropped
-route_192_density072,droute,2.7,0,10.8,0,2675,,,global route passes; detailed route 2675 violations at macro pins of ports 3-5
-route_192_pin_phase,final,8.7,0,7.2,0,109,,,dev build; macro pin columns halfway between M5 tracks; M6 straps at 10.8 um; 108 of 109 violations were macro-to-macro obstruction spacing
-route_192_main,final,17.9,0,4.0,0,73,17071,,main build; 0.04 um gap between abutting columns; M6 adjustment 0.40; extracted SS and FF
-route_192_no_m6,final,30.1,0,9.5,0,1,17071,,no M6 straps; one violation between the stacked checkpoint macros
-route_192_final,final,6.0,0,9.8,0,0,17071,,checkpoint gap 0.2 um; macro leaf slew held; 0 router violations; GDS written
-route_192_slew_repair,final,28.5,0,9.2,0,0,,,dev build with slew repair after global route; 0 router violations in one call; no electrical violations
-route_192_margin40,final,52.7,0,9.5,0,145,,,setup margin 40 ps at placement, tree and global route; router left 145 violations in the west region
-route_192_margin40_routability,final,47.9,0,3.9,0,0,,,routability-driven global placement; 0 router violations in one call
+trial_entry_state,placed,61.0,0,,,,8388,uncommitted,entry state and rename map alone at 256 entries; count loop met
+entries_192,placed,30.6,0,,,,17074,uncommitted,ENTRIES 192; 79427 placed instances
+entries_194,placed,35.3,0,,,,17225,uncommitted,ENTRIES 194; 80847 placed instances
+entries_196,placed,33.1,0,,,,17272,uncommitted,ENTRIES 196; 80761 placed instances
+entries_224,placed,30.3,0,,,,18075,uncommitted,ENTRIES 224; 89517 placed instances
+entries_256,placed,29.8,0,,,,19007,uncommitted,ENTRIES 256; 96897 placed instances
+place_192,placed,35.5,0,-10.7,,,17097,7233920+wip,ENTRIES 192; density 0.60; 79093 placed instances; check PASS; early sign-off PARTIAL
+route_192_density060,groute,23.6,0,10.0,1695 nets over the west cut,,,7233920+wip,global route failed at the port-0/checkpoint wall; west logic spilled east
+route_192_fence,cts,-69.0,-5069,-284.2,10471 nets over the fence,,,7233920+wip,west fence pushed clock buffers out; dropped
+route_192_density072,droute,2.7,0,10.8,0,2675,,7233920+wip,global route passes; detailed route 2675 violations at macro pins of ports 3-5
+route_192_pin_phase,final,8.7,0,7.2,0,109,,b3a11e4+wip,dev build; macro pin columns halfway between M5 tracks; M6 straps at 10.8 um; 108 of 109 violations were macro-to-macro obstruction spacing
+route_192_main,final,17.9,0,4.0,0,73,17071,15ed27f+wip,main build; 0.04 um gap between abutting columns; M6 adjustment 0.40; extracted SS and FF
+route_192_no_m6,final,30.1,0,9.5,0,1,17071,1fe1cc8+wip,no M6 straps; one violation between the stacked checkpoint macros
+route_192_final,final,6.0,0,9.8,0,0,17071,774580e+wip,checkpoint gap 0.2 um; macro leaf slew held; 0 router violations; GDS written
+route_192_slew_repair,final,28.5,0,9.2,0,0,,774580e+wip,dev build with slew repair after global route; 0 router violations in one call; no electrical violations
+route_192_margin40,final,52.7,0,9.5,0,145,,774580e+wip,setup margin 40 ps at placement, tree and global route; router left 145 violations in the west region
+route_192_margin40_routability,final,47.9,0,3.9,0,0,,b582762+wip,routability-driven global placement; 0 router violations in one call
+trial_entry_state_192,placed,72.8,0,,,,6473,e35bc59+wip,trial top from flow/trial_top.v at ENTRIES 192; count loop met; same from a clean build folder
+route_192_ungated_ports,final,-10.2,-22.9,10.9,0,0,17070,e35bc59+wip,macro feeds ungated only; port buffers; hold margin 16; GR setup repair taken back for hold; 80995 placed instances
+route_192_hold_first,final,45.1,0,14.2,0,0,17070,e35bc59+wip,hold then setup then hold repair after global route
+route_192_grid_vias,final,52.3,0,14.1,0,0,17070,e35bc59+wip,M5-M8 via stacks of 7 rows; 81408 placed instances; route-check PASS; equivalence PASS; sign-off slack and electrical PASS
+route_check_fail,final,,,,,1917,,e35bc59+wip,route check on a broken copy of the 18:08 final database and SDC: 12 misses; runs/route_check_fail.rst
