@@ -348,6 +348,31 @@ the workload run, has not been recorded yet. The feed points are where the
 core's grid reaches the block, and the Harriero-SRN integration notes give
 the rule for them.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 15ed27f ("RTL timing and gating after the first
+full synthesis"). From there on the RTL changes only through a reviewed
+change with its own sign-off, and coverage runs in CI on every landing.
+At the freeze the bench reached 100% of lines and branches, and the mutants
+drawn by sign-off were caught at 30 of 30 over all modules and 19 of 20 in
+control logic (the one survivor acts only in the reset window that the
+interface specification leaves open).
+
+The outline is fixed with the freeze, from the 56% starting utilization at
+about 5:1, with the core height rounded so that the macro columns land on
+the M4 track grid.
+
+=========  =====================  ===========
+           width x height (um)    area (um2)
+=========  =====================  ===========
+die        392.742 x 81.000       31,812
+core       390.582 x 78.840       30,793
+=========  =====================  ===========
+
+The die is 4.85:1. Its area joins the specification's limits as the goal
+``die_area_um2`` at most 31,812 um2.
+
 Sizes and margins
 -----------------
 
