@@ -37,3 +37,48 @@ on the macro count (28 of 30), which is the miss we expect there.
 The first version of the chain trace stopped at the first buffer that repair had
 put between a flop's QN and the next SI, and so reported broken chains on a good
 database. The trace now passes through buffers and inverters.
+
+Every check on a damaged copy
+-----------------------------
+
+The check now also holds the die to about 5:1 (a miss outside 4:1 to 6:1, and
+the figure printed). To see each of its checks fail, a short script damaged
+two copies of the placed database of the main build. The first copy had the
+base-word macro of port 3, bank 0 turned to R0, one NAND2 moved against the
+base column of port 5, the pin ``rn_valid`` moved to the east edge on M4, the
+SI pin of one scan flop left open, every RVT cell that has an SLVT twin swapped
+to it, 7,000 west cells moved into the slice of port 6, and a signal wire drawn
+on M8. The second copy only had a die 40 um taller. Both exited with 1::
+
+  make script SCRIPT=scripts/check_floorplan.tcl INPUT=build/flow/floorplan_fail/all.odb BUILD=build/flow/floorplan_fail
+
+  ok   die aspect 4.85:1
+  MISS region port6 at 83.8% of its rows (limit 75.0%)
+  MISS gen_port[3].u_port.u_base_bank0.gen_macro[0].gen_128.u_macro is R0, its column wants MY
+  MISS 380 cells inside a macro keep-out of 0.540 um
+  MISS pin rn_valid on the right edge, wanted top
+  MISS chain 4 does not reach scan_out[4]
+  MISS chains hold 10541 of 10660 scan flops
+  MISS chain lengths from 547 to 667
+  MISS SLVT share 68.4% of 81408 cells
+  MISS signal net _000001_ on M8
+  FAIL: 9 misses
+
+  make script SCRIPT=scripts/check_floorplan.tcl INPUT=build/flow/floorplan_fail/aspect.odb BUILD=build/flow/floorplan_fail
+
+  MISS die aspect 3.25:1, outside 4:1 to 6:1
+  MISS pin clk on the inside edge, wanted top
+  ...
+  FAIL: 339 misses
+
+The keep-out count includes most of the cells moved into port 6, which landed
+beside its macro columns. In the second copy the 338 pins of the north edge no
+longer lie on the die's edge, which the pin check reports as well. The
+undamaged database passes with 0 misses.
+
+The routing-layer check had never met a wire, since it runs at placement, and
+its first run on the damaged copy stopped with a Tcl error: the wire's shapes
+were asked for by a method that the database does not have. It now reads each
+wire's layers with the wire decoder. The lines that confirm a group of checks
+(macros, pin sides, routing layers) are printed only when the group found no
+miss.

@@ -21,3 +21,5 @@ route_192_ungated_ports,final,-10.2,-22.9,10.9,0,0,17070,e35bc59+wip,macro feeds
 route_192_hold_first,final,45.1,0,14.2,0,0,17070,e35bc59+wip,hold then setup then hold repair after global route
 route_192_grid_vias,final,52.3,0,14.1,0,0,17070,e35bc59+wip,M5-M8 via stacks of 7 rows; 81408 placed instances; route-check PASS; equivalence PASS; sign-off slack and electrical PASS
 route_check_fail,final,,,,,1917,,e35bc59+wip,route check on a broken copy of the 18:08 final database and SDC: 12 misses; runs/route_check_fail.rst
+gate_balance_trial,final,45.3,0,14.9,0,0,17070,0502a0d+wip,dev build: clock gates re-fed or delayed to the ungated mean at the tree stage; extracted span 41.6 ps against 40.3; left out; runs/clock_skew.rst
+check_floorplan_fail_2,placed,,,,,,,0502a0d+wip,check_floorplan on damaged copies of the main placed database: each check fails once; runs/check_floorplan_fail.rst

@@ -89,11 +89,29 @@ from the checkpoint's restore thread into the rename map's ready bits.
 
 On the last build, ``make route-check`` passes in both modes,
 ``make equivalence`` on the final database proves it equal to the RTL (68 s),
-and sign-off's slack and electrical items pass (36 of 36 and 13 of 13, the
-slew and port-buffer items included). The slew misses of the 17:35 build, 12
-pins on a ``rebuffer`` chain at 0.393 ns, are gone since the electrical repair
-after global routing.
+and ``make early`` passes its five checks. Sign-off's slack and electrical
+items pass (36 of 36 and 13 of 13, the slew and port-buffer items included)::
 
-Not checked here: sign-off's DRC deck and routing items on the new layout, and
-the scan shift through the final netlist, which stops in the shift script on
-the fill cells' portless models before it simulates.
+  signoff run signoff/srn.toml --only slack,electrical,clocks -j 4 --out build/signoff/slack2
+
+========  ===========  ==========  ==========
+mode      corner       setup (ps)  hold (ps)
+========  ===========  ==========  ==========
+func      SS           +57.6       +36.0
+func      TT           +157.3      +23.6
+func      FF           +205.7      +14.0
+shift     SS, TT, FF   > +9,000    as func
+========  ===========  ==========  ==========
+
+Sign-off now reads setup 5 ps better than the router's extraction (+52.3 ps),
+where it read the old layout's count loop 30 ps worse. The slew misses of the
+17:35 build, 12 pins on a ``rebuffer`` chain at 0.393 ns, are gone since the
+electrical repair after global routing.
+
+The scan shift through the final netlist stops in the shift script before it
+simulates: the fill cells of the L and SL flavours are aliased to the R
+models, which have no ports, and the script expects a port list. With that case
+taken as an empty list, in a copy of the script, all 16 chains of 666 or 667
+stages shifted without a mismatch.
+
+Not checked here: sign-off's DRC deck and routing items on the new layout.

@@ -18,6 +18,14 @@ proc miss {text} {
 proc pass {text} { lappend ::notes "ok   $text" }
 proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
 
+# Die aspect, about 5:1
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {$aspect < 4.0 || $aspect > 6.0} {
+    miss [format "die aspect %.2f:1, outside 4:1 to 6:1" $aspect]
+} else {
+    pass [format "die aspect %.2f:1" $aspect]
+}
+
 # Utilization per region
 set utilization_limit 75.0
 report_regions $reports/regions.txt
@@ -34,6 +42,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Macros: count, placement, north edge, orientation by column, bank 0 above bank 1
+set misses_before $misses
 set pool {}
 set checkpoints 0
 foreach inst [$block getInsts] {
@@ -66,7 +75,7 @@ dict for {column macros} $columns {
     set banks [lmap entry $tops { lindex $entry 0 }]
     if {$banks ne [lsort -integer $banks]} { miss "column $column does not hold bank 0 above bank 1" }
 }
-pass "pool columns checked for orientation, north edge and bank order"
+if {$misses == $misses_before} { pass "macros placed, oriented and stacked as planned" }
 
 # Keep-outs: no standard cell within the halo of a macro
 set halo [expr {round($macro_halo * $dbu)}]
@@ -89,6 +98,7 @@ foreach inst [$block getInsts] {
 if {$intruders} { miss "$intruders cells inside a macro keep-out of [um $halo] um" } else { pass "macro keep-outs clear" }
 
 # Pin sides
+set misses_before $misses
 set sides {rn_* top tp_* bottom fl_* bottom rt_* left sq_* left scan_* left clk top rst_n top}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -102,7 +112,7 @@ foreach bterm [$block getBTerms] {
         if {$want eq "" || $side ne $want} { miss "pin $name on the $side edge, wanted $want" }
     }
 }
-pass "pin sides checked"
+if {$misses == $misses_before} { pass "every pin on its side" }
 
 # Scan: no plain flop, every scan flop on exactly one of the chains from scan_in to scan_out
 set scan_flops 0
@@ -173,6 +183,7 @@ set slvt [expr {100.0 * [dict get $counts SL] / $cells}]
 if {$slvt > 28.0} { miss [format "SLVT share %.1f%% of %d cells" $slvt $cells] } else { pass [format "SLVT share %.1f%% of %d cells" $slvt $cells] }
 
 # Routing layers: signals up to M7, supply pins on M9 only
+set misses_before $misses
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
     miss "flow settings route signals up to [lindex [split $signal_layers -] end] and clocks up to [lindex [split $clock_layers -] end]"
 }
@@ -180,10 +191,12 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} { dict set layers [[$decoder getLayer] getName] 1 }
     foreach layer {M8 M9 Pad} {
-        if {[llength [$wire getShapes]] && [lsearch [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] $layer] >= 0} {
-            miss "signal net [$net getName] on $layer"
-        }
+        if {[dict exists $layers $layer]} { miss "signal net [$net getName] on $layer" }
     }
 }
 foreach bterm [$block getBTerms] {
@@ -196,7 +209,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-pass "routing layers checked"
+if {$misses == $misses_before} { pass "routing layers as planned" }
 
 set out [open $reports/check_floorplan.txt w]
 puts $out [join $notes \n]
