@@ -145,7 +145,7 @@ script:
 $(BUILD)/place/srn.png: $(BUILD)/place/srn.odb flow/image.tcl
 	INPUT=$(BUILD)/place/srn.def OUTPUT=$@ $(VIEW_CMD) flow/image.tcl > $(BUILD)/place/image.log 2>&1
 
-# doc/layout.png is generated here from the final DEF and committed for the README: remake it, never edit it.
+# doc/layout.png is generated here from the final DEF by flow/image.tcl and committed for the README: remake it, never edit it.
 doc/layout.png: $(BUILD)/final/srn.odb flow/image.tcl
 	INPUT=$(BUILD)/final/srn.def OUTPUT=$(BUILD)/final/layout.png WIDTH=1200 $(VIEW_CMD) flow/image.tcl \
 	    > $(BUILD)/final/image.log 2>&1
