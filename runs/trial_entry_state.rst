@@ -75,3 +75,14 @@ The trial drives the allocation candidates straight from registers. In the full
 design they pass a small bank-choice mux of about four gate levels first, which
 adds to the raise path; the 61 ps margin has to cover it. Clock skew, hold and
 routed parasitics were not part of the trial.
+
+Trial at the design size
+------------------------
+
+The trial top is now a flow input (``flow/trial_top.v``), so ``make trial``
+works from a clean checkout. It follows the current ports of the two units
+(the rename map now takes ``scan_en`` and passes ``raise_touched`` to the entry
+state) and defaults to ENTRIES = 192. Synthesized and placed as before, it holds
+54,849 instances on 6,473 um2 of cells in a 159.5 x 72.5 um outline, and the
+worst count register has +72.8 ps. A second run into an empty build folder gave
+the same figures.
