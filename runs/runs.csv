@@ -23,3 +23,4 @@ route_192_grid_vias,final,52.3,0,14.1,0,0,17070,e35bc59+wip,M5-M8 via stacks of 
 route_check_fail,final,,,,,1917,,e35bc59+wip,route check on a broken copy of the 18:08 final database and SDC: 12 misses; runs/route_check_fail.rst
 gate_balance_trial,final,45.3,0,14.9,0,0,17070,0502a0d+wip,dev build: clock gates re-fed or delayed to the ungated mean at the tree stage; extracted span 41.6 ps against 40.3; left out; runs/clock_skew.rst
 check_floorplan_fail_2,placed,,,,,,,0502a0d+wip,check_floorplan on damaged copies of the main placed database: each check fails once; runs/check_floorplan_fail.rst
+full2_signoff,signoff,57.6,0,14.0,0,0,17070,3277f83,whole sign-off: FAIL on ir only (3.34% VDD, 3.24% VSS); 27 checks passed; runs/signoff_full2.rst
