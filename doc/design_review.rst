@@ -132,8 +132,9 @@ Plan review
        early sign-off passes every item it runs (runs/early_signoff.rst).
        ``scripts/check_floorplan.tcl`` holds the SLVT share to 28%. The
        ``sweep`` run takes every entry's count up to 144 uses and back,
-       and catches count-logic faults in single entries. Not yet recorded:
-       sign-off timing on the routed block.
+       and catches count-logic faults in single entries. Sign-off on the
+       routed block (run full2) reads +57.6 ps of setup slack at SS
+       (runs/signoff_full2.rst).
    * - 11
      - One macro (50 fF of clock pins) on a BUFx4 register leaf doubles the
        leaf's delay at SS and takes its TT slew to 147 ps against 60 ps,
@@ -145,8 +146,10 @@ Plan review
        30 macros arrive within -15 and +21 ps of the mean register
        arrival at SS, with a clock pin slew of 47.7 ps at TT, and the
        port registers lie within 46.6 ps of the mean (runs/route_first.rst).
-       Not yet recorded: the sign-off ``clocks`` item. See also later
-       finding 3.
+       The sign-off ``clocks`` item passes in run full2 (port registers
+       within 14.4 ps of the mean, clock slew 25.7 ps at TT). The skew at
+       the flops is 37.0 ps against the plan's 30 ps and stands in the
+       pending list (runs/clock_skew.rst). See also later finding 3.
    * - 12
      - 73 mW of macros and about as much logic in 380 x 76 um is about
        5 W/mm2. A 50 um feed pitch on M9 then gives about 8.5% drop against
@@ -156,8 +159,10 @@ Plan review
        (about 26 um point feeds for 2.4%), checked before the grid freezes.
      - Grid analysis in the floorplan stage (``make floorplan``), fed only
        at the 45 feed points of each net: 1.50% on VDD and 1.52% on VSS in
-       the main build, with no M6 straps (runs/power_grid.rst). Not yet
-       recorded: the sign-off ``ir`` item at the workload's power.
+       the main build, with no M6 straps (runs/power_grid.rst). The
+       sign-off ``ir`` item at the workload's power (275 mW, against the
+       plan's 146 mW) fails in run full2 at 3.34% and 3.24%, and stands in
+       the pending list (runs/signoff_full2.rst, runs/ir_drop.rst).
    * - 13
      - Bottom-up, the first west region holds about 62% of its free area
        while the port channels sit at 21%. With 8 to 24% growth the west
@@ -286,15 +291,15 @@ Faults found by later work are recorded in the same way.
        register leaf lay behind that gate. The macro would read and write
        only in cycles in which that count group is enabled.
      - critical
-     - The clock-tree script must feed a macro's buffer only from nets
-       that reach ``clk`` without passing a clock gate. This fix has not
-       landed yet. The script still takes the nearest register leaf of any
-       tree, so a routed netlist can fail until it does.
+     - The clock-tree script feeds a macro's buffer only from nets
+       that reach ``clk`` without passing a clock gate, and stops with an
+       error otherwise (commit 0502a0d).
      - Found by equivalence checking of the routed netlist (not equivalent
        after 269 s, runs/equivalence.rst) and by the sign-off ``equiv``
        item. Covered by ``make equivalence
-       EQ_LAYOUT=build/flow/droute/srn.odb`` on the routed database, which
-       has not yet been run with a fix.
+       EQ_LAYOUT=build/flow/final/srn.odb`` on the routed database, which
+       CI runs and which passes, and by sign-off's ``equiv`` and ``rtl``
+       items, which pass in run full2.
    * - 4
      - Gate-level runs start from a random state. The bench judged
        translation results from the first cycle, before reset had acted,
