@@ -196,6 +196,10 @@ set rail_width 0.018
 set m5_width 0.120
 set m5_spacing 0.072
 set m5_pitch 5.400
+# Over the pool and checkpoint macros the M5 straps come twice as dense, so that each 8.4 um wide macro meets
+# three straps of each net instead of one.
+set macro_m5_pitch 2.700
+set macro_m5_offset 0.600
 set m8_width 1.600
 set m8_pitch 5.400
 set m8_offset 2.100
@@ -214,9 +218,10 @@ set supply_volts 0.70
 # layer's minimum width of 0.04 um).
 set top_layer_resistance {M8 1.003e-2 M9 1.003e-2}
 
-# Power estimate for the grid check before placement (W)
-set macro_power {fakeregfile_128x64 0.0025 fakeregfile_64x64 0.0015}
-set logic_power_estimate 0.073
+# Power for the grid check before placement (W), as sign-off measured it on the workload. A macro draws its
+# Liberty power plus the specification's 2.5 or 1.5 mW, which sign-off adds on top.
+set macro_power {fakeregfile_128x64 0.00829 fakeregfile_64x64 0.00728}
+set logic_power_estimate 0.0274
 
 # Scan
 set scan_chains 16

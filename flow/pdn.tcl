@@ -21,14 +21,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $m5_m8_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros take the M5 straps down to their M4 pins.
+# Macros get their own, denser M5 straps down to their M4 pins, in place of the core's.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -starts_with POWER -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $m5_m8_via_rows
 
 pdngen
 
 # Feed points where the core's grid reaches the block: M9 pins on the strap crossings of each net, about
-# 26 um apart in both directions
+# 26 um apart in both directions. The array is centred on the block, so that no edge lies further than
+# half a pitch from its nearest feeds.
 proc strap_centres {net layer direction} {
     set centres {}
     foreach swire [$net getSWires] {
@@ -58,9 +61,11 @@ foreach net_name {VDD VSS} {
     set rows [strap_centres $net M8 horizontal]
     set step_x [expr {max(1, round($feed_pitch_x / $m9_pitch))}]
     set step_y [expr {max(1, round($feed_pitch_y / $m8_pitch))}]
+    set first_x [expr {(([llength $columns] - 1) % $step_x + 1) / 2}]
+    set first_y [expr {(([llength $rows] - 1) % $step_y + 1) / 2}]
     set vsrc [open $reports/$net_name.vsrc w]
-    for {set i 0} {$i < [llength $columns]} {incr i $step_x} {
-        for {set j 0} {$j < [llength $rows]} {incr j $step_y} {
+    for {set i $first_x} {$i < [llength $columns]} {incr i $step_x} {
+        for {set j $first_y} {$j < [llength $rows]} {incr j $step_y} {
             set x [lindex $columns $i]
             set y [lindex $rows $j]
             set pin [odb::dbBPin_create $bterm]
@@ -76,8 +81,9 @@ close $feeds
 
 save_stage
 
-# Static drop at TT with the macros' power and the logic's estimate. The cells are spread evenly over the
-# rows for this check only, since the database was saved above without them.
+# Static drop at TT with the power that sign-off measured. The cells are spread evenly over the rows for this
+# check only, since the database was saved above without them. Where a macro meets a single strap of a net,
+# this solver reads the drop about a point higher than sign-off's. On this grid the two agree within 0.1 point.
 dict for {layer resistance} $top_layer_resistance { set_layer_rc -layer $layer -resistance $resistance }
 set cells {}
 set cell_area 0.0
