@@ -24,3 +24,4 @@ route_check_fail,final,,,,,1917,,e35bc59+wip,route check on a broken copy of the
 gate_balance_trial,final,45.3,0,14.9,0,0,17070,0502a0d+wip,dev build: clock gates re-fed or delayed to the ungated mean at the tree stage; extracted span 41.6 ps against 40.3; left out; runs/clock_skew.rst
 check_floorplan_fail_2,placed,,,,,,,0502a0d+wip,check_floorplan on damaged copies of the main placed database: each check fails once; runs/check_floorplan_fail.rst
 full2_signoff,signoff,57.6,0,14.0,0,0,17070,3277f83,whole sign-off: FAIL on ir only (3.34% VDD, 3.24% VSS); 27 checks passed; runs/signoff_full2.rst
+ir_fix_dev,signoff,55.1,0,14.4,0,0,17070,898728d,denser M5 over the macros and a centred feed array; sign-off power/ir/drc only: ir 2.03% VDD 2.28% VSS PASS; drc PASS; router timing; runs/ir_drop.rst

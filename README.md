@@ -15,11 +15,13 @@ ASAP7 at 1.05 GHz (952 ps), with 30 register-file macros.
 The block is **not signed off**. The last whole sign-off run, `full2`, judged
 the layout that the flow of commit 3277f83 builds (RTL frozen at 15ed27f) and
 ended SIGNOFF FAIL, with static IR drop as its only failing check (27
-checks passed). That item and the clock skew, which the project measures
-against the plan's target, stand in [signoff/pending](signoff/pending) with
-their figures and causes; the list was written after the run, so the run
-itself still printed FAIL. [runs/signoff_full2.rst](runs/signoff_full2.rst)
-has the report's lines, and runs/signoff.csv its recorded figures.
+checks passed; [runs/signoff_full2.rst](runs/signoff_full2.rst), figures in
+runs/signoff.csv). The grid was then changed (commit 898728d,
+[runs/ir_drop.rst](runs/ir_drop.rst)), and sign-off's power, ir and drc
+checks passed on the layout it builds (run `ir_fix`). The other checks have
+not yet run whole on that layout; CI's own route check holds its timing,
+wiring and legality. The clock skew, which the project measures against
+the plan's target, stands in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +35,7 @@ has the report's lines, and runs/signoff.csv its recorded figures.
 | outline | about 5:1 from 56% | die 392.742 x 81.0 um (31,812 um2, 4.85:1), fixed at RTL freeze | full2 |
 | routing layers | signals on M1 to M7 | M2 to M7 used (routing) | full2 |
 | SLVT share | at most 28% of cells | 6.2% of 81,408 cells | check_floorplan on the main build |
-| static IR drop | at most 3% per rail | VDD 3.34%, VSS 3.24% (**open**) | full2 |
+| static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (3.34% and 3.24% on the earlier grid in full2) | ir_fix |
 | clock skew at the flops | at most 30 ps | 37.0 ps (**open**) | full2; runs/clock_skew.rst |
 | port registers | within 5% of the period of the mean arrival | port registers within 14.4 ps of the mean (limit 47.6 ps) | full2 |
 | DRC, LVS | no class beyond a stock block's; no error | DRC clean (0 beyond the stock markers); LVS clean | full2 |
@@ -43,8 +45,10 @@ has the report's lines, and runs/signoff.csv its recorded figures.
 
 Closed: function and the bench's figures, timing in both modes at every
 corner, equivalence of the synthesized and the routed netlist with the RTL,
-structure, crossings, placement, routing, LVS, the project's own scan,
-reset, floorplan and route checks. Open: see the pending list.
+structure, crossings, placement, routing, DRC, LVS, power and static drop,
+and the project's own scan, reset, floorplan and route checks. Open: the
+clock skew at the flops (pending list), and a whole sign-off run on the
+layout with the changed grid.
 
 
 ## Documents
