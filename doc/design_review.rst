@@ -161,8 +161,10 @@ Plan review
        at the 45 feed points of each net: 1.50% on VDD and 1.52% on VSS in
        the main build, with no M6 straps (runs/power_grid.rst). The
        sign-off ``ir`` item at the workload's power (275 mW, against the
-       plan's 146 mW) fails in run full2 at 3.34% and 3.24%, and stands in
-       the pending list (runs/signoff_full2.rst, runs/ir_drop.rst).
+       plan's 146 mW) failed in run full2 at 3.34% and 3.24%
+       (runs/signoff_full2.rst). Denser M5 straps over the macros and a
+       centred feed array brought it to 2.03% and 2.28% in sign-off's ir
+       check (run ir_fix, runs/ir_drop.rst).
    * - 13
      - Bottom-up, the first west region holds about 62% of its free area
        while the port channels sit at 21%. With 8 to 24% growth the west

@@ -338,15 +338,18 @@ so 2.4% needs a pitch of about 50 x sqrt(2.4/8.5), or 26 um, each feed
 carrying about 5 mA. These are estimates.
 
 The block is fed only at M9 pins where the core's grid meets it, one on
-the strap crossing of each net nearest a 26 um grid, 45 per net. The grid
-analysis on the floorplan database takes these pins as the only sources,
-with the macros at their stated power and the logic's estimate spread over
-the rows. For the main build it gives 1.50% on VDD and 1.52% on VSS
-(10.5 mV worst), against the 2.4% target (runs/power_grid.rst, grid without
-M6 straps). The sign-off ``ir`` item on the routed block, at the power of
-the workload run, has not been recorded yet. The feed points are where the
-core's grid reaches the block, and the Harriero-SRN integration notes give
-the rule for them.
+the strap crossing of each net nearest a 26 um grid centred on the block,
+45 per net. The grid analysis on the floorplan database takes these pins as
+the only sources, with the cells spread over the rows.
+
+The plan's power proved low. The workload draws 275 mW at TT, 247 mW of it
+in the macros (their Liberty power plus the specification's 2.5 and 1.5 mW
+each), and the first grid, which gave each macro one M5 strap of each net,
+read 3.34% in sign-off (runs/signoff_full2.rst). Over the macros the M5
+straps now come every 2.7 um, and the floorplan check uses the measured
+power. Sign-off's ``ir`` check reads 2.03% on VDD and 2.28% on VSS
+(runs/ir_drop.rst). The feed points are where the core's grid reaches the
+block, and the Harriero-SRN integration notes give the rule for them.
 
 RTL freeze and outline
 ----------------------

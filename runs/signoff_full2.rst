@@ -42,5 +42,6 @@ of port 1, where a single M5 strap of each net crosses a macro to its M4
 rails. runs/ir_drop.rst follows the change to the grid.
 
 The clock skew of 37.0 ps is over the plan's 30 ps at the flops; sign-off's
-own clocks check passes (port registers within 14.4 ps of the mean).
-Both stand in signoff/pending.
+own clocks check passes (port registers within 14.4 ps of the mean). The
+skew stands in signoff/pending. The drop was closed afterwards by the grid
+change of runs/ir_drop.rst.
