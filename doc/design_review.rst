@@ -158,7 +158,7 @@ Plan review
      - Strap widths and feed pitch derived for this density with margin
        (about 26 um point feeds for 2.4%), checked before the grid freezes.
      - Grid analysis in the floorplan stage (``make floorplan``), fed only
-       at the 45 feed points of each net: 1.50% on VDD and 1.52% on VSS in
+       at the 45 feed points of each net: 1.50% on VDD and 1.52% on VSS at the plan's power in
        the main build, with no M6 straps (runs/power_grid.rst). The
        sign-off ``ir`` item at the workload's power (275 mW, against the
        plan's 146 mW) failed in run full2 at 3.34% and 3.24%

@@ -123,12 +123,10 @@ build/flow/pdn/feed_points.csv.
 
 The block is one sign-off level, and the limit of 3% static drop on each
 rail (21 mV at TT, 0.7 V) applies to it by itself, from its own feed points
-to the cell rails. We design the block to 2.4% (16.8 mV). The grid analysis
-on the floorplan database of the main build, at the macros' stated power
-and the plan's estimate for the logic, gives 1.50% on VDD and 1.52% on VSS,
-10.5 mV at the worst point (Harriero-SRN design plan, section Power grid).
-The sign-off ``ir`` item on the routed block, at the power of the workload
-run, gives the final figure, and it has not been recorded yet.
+to the cell rails. We design the block to 2.4% (16.8 mV). Sign-off's
+``ir`` check on the routed block, at the workload's 275 mW, reads 2.03% on
+VDD and 2.28% on VSS, 16.0 mV at the worst point (Harriero-SRN design plan,
+section Power grid).
 
 These figures take the nominal supply at every feed point. The core's grid
 above the block must deliver that supply at the feed points, so any drop
