@@ -125,7 +125,7 @@ The block is one sign-off level, and the limit of 3% static drop on each
 rail (21 mV at TT, 0.7 V) applies to it by itself, from its own feed points
 to the cell rails. We design the block to 2.4% (16.8 mV). Sign-off's
 ``ir`` check on the routed block, at the workload's 275 mW, reads 2.03% on
-VDD and 2.28% on VSS, 16.0 mV at the worst point (Harriero-SRN design plan,
+VDD and 2.28% on VSS, 15.9 mV at the worst point (Harriero-SRN design plan,
 section Power grid).
 
 These figures take the nominal supply at every feed point. The core's grid
