@@ -43,6 +43,8 @@ the plan's target, stands in [signoff/pending](signoff/pending).
 | mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | full2 |
 | power | (reported) | 274.9 mW at TT on the workload | full2 |
 
+Figures from runs made before the commit they name hold for the flow of that commit; runs/runs.csv lists every run with its commit.
+
 Closed: function and the bench's figures, timing in both modes at every
 corner, equivalence of the synthesized and the routed netlist with the RTL,
 structure, crossings, placement, routing, DRC, LVS, power and static drop,
@@ -92,17 +94,26 @@ Yosys, Verilator, KLayout, and the installed sign-off command `signoff`. Only
 | `make synth`, `make place`, `make final` | synthesis, layout to placement, layout to GDS |
 | `make bench` | the testbench on the RTL, every run, as sign-off runs it |
 | `make sim RUN=review` | one bench run in the four-state simulator |
-| `make mutants` | the bench, then the mutants that sign-off draws over the RTL |
+| `make mutants` | the bench, coverage, then the mutants that sign-off draws over the RTL |
 | `make xcheck` | four-state reset simulation from an unknown state |
 | `make bench-sizes` | the review, fill and translation runs at 96, 258 and 384 entries |
 | `make scan-shift` | a shift through every scan chain of the last netlist |
 | `make equivalence` | the last netlist of the flow proved equal to the RTL |
 | `make early` | sign-off's early checks on the placed database |
-| `make signoff` | every sign-off check on the finished layout |
+| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
+| `make signoff` | the layout to GDS, every sign-off check on it, then the project's own checks |
+| `make trial` | the entry state and rename map synthesized and placed alone at SS |
 
-`make ci` runs the tool check, the bench with the mutants, the reset check,
-the flow at full size, the early sign-off on the placed DEF, the equivalence
-proof and the scan shift. `.ci/run` installs what it needs and calls it.
+`make ci` runs the tool check, the bench with coverage and the mutants, the
+reset check, the flow at full size through detailed routing, the early
+sign-off on the placed DEF, the route check (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro, an
+unconnected supply, an unrouted net, a router violation or negative slack
+that signoff/pending does not list), the equivalence proof of the routed
+netlist and the scan shift through it. `.ci/run` installs what it needs and
+calls it; a run from a clean clone took 24 minutes on 15 cores. `make
+signoff` runs outside CI; its parts have run, but not yet the whole target
+from a clean checkout.
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
