@@ -43,7 +43,7 @@ the plan's target, stands in [signoff/pending](signoff/pending).
 | mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | full2 |
 | power | (reported) | 274.9 mW at TT on the workload | full2 |
 
-Figures from runs made before the commit they name hold for the flow of that commit; runs/runs.csv lists every run with its commit.
+Each figure names its run, and runs/runs.csv gives the commit of every run.
 
 Closed: function and the bench's figures, timing in both modes at every
 corner, equivalence of the synthesized and the routed netlist with the RTL,
