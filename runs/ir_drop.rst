@@ -28,9 +28,9 @@ total                 146 mW          275 mW
 
 Sign-off adds the specification's ``macro_mw`` to each macro's Liberty power
 (``power/instances.tsv`` holds the Liberty part alone, 173.7 mW in the macros),
-and its ``power_mw`` figure (274.8 mW on the dev build) includes it. A 128x64 macro thus draws
-11.8 mA from each net over its 8.36 x 33.6 um, about 30 times the current
-density of the logic.
+and its ``power_mw`` figure (274.8 mW on the dev build) includes it. A 128x64
+macro thus draws 11.8 mA from each net over its 8.36 x 33.6 um, about 30 times
+the current density of the logic.
 
 The drop map shows where that current goes. A macro's supply pins are 44
 horizontal M4 bars per net across its whole width, and the core's M5 straps
@@ -117,10 +117,14 @@ After the fix the worst VDD drop lies on ``gen_port[2].u_port.u_base_bank0``
 (upper row), where the logic around the macros already sees 7 to 11 mV from the
 spread in M8 and M9. The worst VSS drop is not on a macro but on two hold
 buffers at the right end of the channel row at y = 23.76 um, beside
-``gen_port[3].u_port.u_attr_bank1``. The macro grid with its 0.5 um halo removes
-the core's M5 strap at x = 293.2 um, next to the macro, so the last 5.4 um of
-that rail hang on the strap before. With a halo of 0.2 um the floorplan check
-gives 1.93% and 2.15%. That variant was not built.
+``gen_port[3].u_port.u_attr_bank1``. The macro grid with its 0.5 um halo
+removes the core's M5 strap at x = 293.2 um, next to the macro, so the last 5.4
+um of that row's rail reach a strap only at their far end. With a halo of 0.2
+um (strap offset 0.4 um) the floorplan check gives 1.93% and 2.15%. A dev build
+of that variant (``build/flow/dev_ir_halo``) routed with 0 violations at +52.5
+ps setup and +14.7 ps hold, and the replay of sign-off's session in the
+router's solver read 1.90% and 2.13% on it. Sign-off did not run on it, so its
+drc is open, and it is not in the scripts.
 
 The peak currents are from the router's solver. The dev build was made with
 ``make final BUILD=build/flow/dev_ir THREADS=8`` from the same netlist, and
@@ -139,5 +143,5 @@ y = 13.98, 40.98 and 67.98 um for VDD (VSS 2.6 um further in both). The core's
 grid must meet the block there.
 
 The main build still carries the old grid until it is made again from the
-power-grid stage on. The refinement with a 0.2 um halo on the macro grid was
-tried only in the floorplan check.
+power-grid stage on. The refinement with a 0.2 um halo on the macro grid has
+no sign-off run.

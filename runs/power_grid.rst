@@ -81,3 +81,7 @@ The logic's power is the plan's estimate, not a simulated workload, and the chec
 uses the router's solver with sign-off's sheet resistances for M8 and M9
 (0.401 ohm a square, which the kit leaves out). Sign-off's own ir check on the
 routed database, at the workload's power, was not run here.
+
+Sign-off's ir check later read 3.34% on this grid at the workload's 275 mW,
+nearly twice the plan's power; runs/ir_drop.rst follows the cause and the
+grid change that brought it to 2.03% and 2.28%.
