@@ -31,10 +31,10 @@ the plan's target, stands in [signoff/pending](signoff/pending).
 | port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | full2 |
 | sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 | bench `workload` |
 | translation latency | at most 5 cycles | 5 | bench `workload` |
-| size | about 80,000 placed instances, 30 macros | 81,408 instances after placement at ENTRIES = 192 and 84,297 cells in the routed layout (fill and taps left out), 30 macros; 67,642 synthesized cells | main build, full2; runs/entries.rst |
+| size | about 80,000 placed instances, 30 macros | 81,489 instances after placement at ENTRIES = 192 (CI run of the landed flow) and 84,297 cells in the routed layout of full2 (fill and taps left out), 30 macros; 67,642 synthesized cells | CI, full2; runs/entries.rst |
 | outline | about 5:1 from 56% | die 392.742 x 81.0 um (31,812 um2, 4.85:1), fixed at RTL freeze | full2 |
 | routing layers | signals on M1 to M7 | M2 to M7 used (routing) | full2 |
-| SLVT share | at most 28% of cells | 6.2% of 81,408 cells | check_floorplan on the main build |
+| SLVT share | at most 28% of cells | 8.1% of 81,489 cells | check_floorplan in a CI run of the landed flow |
 | static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (3.34% and 3.24% on the earlier grid in full2) | ir_fix |
 | clock skew at the flops | at most 30 ps | 37.0 ps (**open**) | full2; runs/clock_skew.rst |
 | port registers | within 5% of the period of the mean arrival | port registers within 14.4 ps of the mean (limit 47.6 ps) | full2 |
