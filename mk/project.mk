@@ -4,6 +4,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/srn.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
+# The whole run on the routed layout holds about 9 GB a job: four jobs fit a 48 GB machine
+SIGNOFF_FULL_JOBS ?= 4
 
 .PHONY: bench mutants early signoff ci tools-present
 
@@ -26,7 +28,7 @@ early: $(BUILD)/place/srn.odb
 # own checks on the same layout; the target fails when any of them fails
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/srn || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record --out $(SIGNOFF_OUT)/srn || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) xcheck || status=1; \
