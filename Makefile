@@ -81,10 +81,10 @@ synth: $(BUILD)/synth/srn.v $(BUILD)/synth/vt_share.txt
 FLOW_COMMON := flow/config.tcl $(SDC_FILES)
 export FUNC_SDC SHIFT_SDC
 
-# $(call stage,NAME,SCRIPT,PREVIOUS): NAME/srn.odb from PREVIOUS by SCRIPT
+# $(call stage,NAME,SCRIPT,PREVIOUS[,MORE]): NAME/srn.odb from PREVIOUS by SCRIPT, which also sources MORE
 define stage
-$(BUILD)/$(1)/inputs.sum: $(3) FORCE
-	$$(call content_sum,$(2) $(FLOW_COMMON) $(3),$(THREADS))
+$(BUILD)/$(1)/inputs.sum: $(3) $(4) FORCE
+	$$(call content_sum,$(2) $(FLOW_COMMON) $(3) $(4),$(THREADS))
 
 $(BUILD)/$(1)/srn.odb: $(BUILD)/$(1)/inputs.sum
 	STAGE=$(1) BUILD=$(BUILD) INPUT=$(3) NETLIST=$(BUILD)/synth/srn.v \
@@ -100,7 +100,8 @@ $(eval $(call stage,place,flow/place_detail.tcl,$(BUILD)/stitch/srn.odb))
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/srn.odb))
 $(eval $(call stage,groute,flow/route_global.tcl,$(BUILD)/cts/srn.odb))
 $(eval $(call stage,droute,flow/route_detail.tcl,$(BUILD)/groute/srn.odb))
-$(eval $(call stage,final,flow/finish.tcl,$(BUILD)/droute/srn.odb))
+$(eval $(call stage,clock_eco,flow/clock_eco.tcl,$(BUILD)/droute/srn.odb,flow/clock_report.tcl))
+$(eval $(call stage,final,flow/finish.tcl,$(BUILD)/clock_eco/srn.odb,flow/clock_report.tcl))
 
 $(BUILD)/final/gds.sum: $(BUILD)/final/srn.odb FORCE
 	$(call content_sum,$(BUILD)/final/srn.def flow/stream.py,)
@@ -113,7 +114,7 @@ floorplan: $(BUILD)/pdn/srn.odb
 pdn: $(BUILD)/pdn/srn.odb
 place: $(BUILD)/place/srn.odb check_floorplan
 cts: $(BUILD)/cts/srn.odb
-route: $(BUILD)/droute/srn.odb
+route: $(BUILD)/clock_eco/srn.odb
 final: $(BUILD)/final/srn.gds
 
 check_floorplan: $(BUILD)/place/srn.odb
@@ -122,7 +123,7 @@ check_floorplan: $(BUILD)/place/srn.odb
 # Routed design, each mode: constraints, legality, supplies, wiring, router violations and extracted slack.
 # signoff/pending may allow router violations (srn:routing) and negative slack (srn:slack).
 ROUTE_CHECK_INPUT ?= $(BUILD)/final/srn.odb
-ROUTE_CHECK_DRC ?= $(BUILD)/droute/drc.rpt
+ROUTE_CHECK_DRC ?= $(BUILD)/clock_eco/drc.rpt
 ROUTE_CHECK_PENDING ?= signoff/pending
 ROUTE_CHECK_MODES := func shift
 

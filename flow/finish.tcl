@@ -1,5 +1,6 @@
 # Fill, final checks and reports on extracted parasitics
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 load_corners
 set ::clock_tree_built 1
@@ -23,6 +24,7 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $rep
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $reports/timing.txt
 report_checks -path_delay max -digits 1 > $reports/paths.txt
 report_clock_skew -digits 1 > $reports/skew.txt
+write_register_clock_report [register_clock_groups] $reports/clock.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
 
