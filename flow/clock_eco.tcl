@@ -1,21 +1,36 @@
-# Clock ECO on the routed database: gated branches that arrive latest move one level up the tree
+# Clock ECO on the routed database: register clock arrivals brought into one window
 #
-# The tree builder balances each clock gate at its clock pin and builds the gate's own subtree apart, so some
-# gated branches reach their registers well after the ungated ones once routed and extracted. Here each of
-# those gates is fed from the input net of the buffer that feeds it now, when that brings the spread of all
-# register arrivals down; the feeding buffer goes when nothing else hangs on it. Only the changed clock nets
-# are routed again. Arrivals are read at SS on the extracted layout, before and after.
+# The tree builder balances on estimates and takes each clock gate as one sink, so once routed and extracted
+# some branches reach their registers well before or after the rest. Here the registers are grouped by the
+# clock gate in front of them, or, for ungated registers, by their leaf buffer; that gate or buffer is the
+# group's head. A window of clock_eco_window ps is laid where the fewest groups fall outside it. A late head
+# is fed from the net one level up or from another tree net nearby, a buffer dropped when nothing else hangs
+# on it; an early head gets a delay buffer in front of it. Each edit is judged on the timer's estimate for
+# the nets it changes and taken back if it does not help. Only the new cells move and only the changed clock
+# nets are routed again; each round reads the arrivals at SS on a fresh extraction. Hold is repaired last,
+# since the edits move registers of neighbouring scan cells apart.
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-# At most this many clock gates move
-set clock_eco_max_moves 8
+# Window for the registers' clock arrivals at SS, late derate included (ps); in run full2 sign-off's skew
+# figure read 37.0 ps where this measure read 40.3
+set clock_eco_window 24.0
+set clock_eco_rounds 3
+# Delay buffers, tried in turn; the one with the least delay that brings the group into the window is taken
+set clock_delay_buffers {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# Hold repair after the moves, up to this slack (ps): the moves shift registers of neighbouring scan cells apart
+set clock_eco_hold_margin 8
+# A late head looks for a new feed among tree nets whose driver lies within this distance (um)
+set clock_eco_feed_reach 40.0
 
 load_corners
+set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 proc extract_both {name} {
     global reports
@@ -25,33 +40,6 @@ proc extract_both {name} {
     read_spef -corner fast $reports/$name.spef
 }
 
-extract_both before
-set groups [register_clock_groups]
-write_register_clock_report $groups $reports/clock_before.txt
-
-# Latest and earliest arrival over all groups, optionally with one group shifted by delta
-proc spread_with {groups {moved ""} {delta 0.0}} {
-    set lo 1e9
-    set hi -1e9
-    dict for {gate arrivals} $groups {
-        set shift [expr {$gate eq $moved ? $delta : 0.0}]
-        set lo [expr {min($lo, [tcl::mathfunc::min {*}$arrivals] + $shift)}]
-        set hi [expr {max($hi, [tcl::mathfunc::max {*}$arrivals] + $shift)}]
-    }
-    return [list $lo $hi]
-}
-
-# The gate whose registers arrive latest, or "" when that is an ungated register
-proc latest_group {groups} {
-    set best ""
-    set latest -1e9
-    dict for {gate arrivals} $groups {
-        set top [tcl::mathfunc::max {*}$arrivals]
-        if {$top > $latest} { set latest $top; set best $gate }
-    }
-    return $best
-}
-
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -59,71 +47,354 @@ proc driver_of {net} {
     return NULL
 }
 
-# Greedy: move the latest gated group's gate up one level while that narrows the spread. The gain is read as
-# the feeding buffer's delay from its input to the gate's clock pin.
-set moves {}
-set moved_gates {}
-for {set round 0} {$round < $clock_eco_max_moves} {incr round} {
-    set gate [latest_group $groups]
-    if {$gate eq "free" || $gate in $moved_gates} break
-    set inst [$block findInst $gate]
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set feeder [driver_of $net]
-    if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]} break
-    set feed [[$feeder findITerm A] getNet]
-    set gain [expr {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-                    - [get_property [get_pins "[$feeder getName]/A"] arrival_max_rise]}]
-    lassign [spread_with $groups] lo hi
-    lassign [spread_with $groups $gate [expr {-$gain}]] new_lo new_hi
-    puts [format "clock ECO: %s on %s, gain %.1f ps, spread %.1f -> %.1f ps" $gate [$net getName] $gain \
-        [expr {$hi - $lo}] [expr {$new_hi - $new_lo}]]
-    if {$new_hi - $new_lo >= $hi - $lo} break
-    lappend moves [list $inst $net $feeder $feed $gain]
-    lappend moved_gates $gate
-    dict set groups $gate [lmap a [dict get $groups $gate] { expr {$a - $gain} }]
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Edits, then the router on the changed nets only
-global_route -start_incremental
-set out [open $reports/clock_eco.txt w]
-foreach move $moves {
-    lassign $move inst net feeder feed gain
-    set clock_pin [$inst findITerm CLK]
-    set net_name [$net getName]
-    $clock_pin disconnect
-    $clock_pin connect $feed
+proc loads_of {net} {
     set loads 0
     foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    set removed ""
-    if {$loads == 0} {
-        set removed [$feeder getName]
-        odb::dbInst_destroy $feeder
-        odb::dbNet_destroy $net
-    } else {
-        odb::dbWire_destroy [$net getWire]
-    }
-    if {[$feed getWire] ne "NULL"} { odb::dbWire_destroy [$feed getWire] }
-    puts $out [format "%-50s from %-24s to %-24s estimated gain %5.1f ps%s" [$inst getName] $net_name \
-        [$feed getName] $gain [expr {$removed ne "" ? ", $removed removed" : ""}]]
+    return $loads
 }
-puts $out "[llength $moves] clock gates moved"
-close $out
-global_route -end_incremental
 
-lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $reports/drc.rpt -droute_time_limit $router_time_limit
-set file [open $reports/drc.rpt]
-puts "clock ECO detailed route: [regexp -all {violation type} [read $file]] violations"
-close $file
+# Groups by head: {head-instance-name {arrivals}}; the head's clock input is CLK for a gate, A for a buffer
+proc head_groups {} {
+    global clock_gate_cache
+    array unset clock_gate_cache
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+        set inst [get_property $pin instance]
+        set cell [get_name [get_property $inst liberty_cell]]
+        if {[string match fakeregfile* $cell] || [string match ICG* $cell]} continue
+        set name [get_full_name $inst]
+        set db_inst [$block findInst $name]
+        if {$db_inst eq "NULL"} { set db_inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$db_inst eq "NULL"} { error "register $name not found in the database" }
+        set net [[$db_inst findITerm CLK] getNet]
+        set head [clock_gate_of $net]
+        if {$head eq "free"} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} { error "register $name: clock net without a driver" }
+            set head [$driver getName]
+        }
+        dict lappend groups $head [get_property $pin arrival_max_rise]
+    }
+    return $groups
+}
+
+proc head_input {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { set pin [$inst findITerm A] }
+    return $pin
+}
+
+# The window [lo, lo + width] with the fewest groups outside it, starting at one group's earliest arrival;
+# among equals, the one whose centre lies nearest the mean arrival
+proc best_window {groups width} {
+    set all {}
+    dict for {head arrivals} $groups { lappend all {*}$arrivals }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set best ""
+    dict for {head arrivals} $groups {
+        set lo [tcl::mathfunc::min {*}$arrivals]
+        set outside 0
+        dict for {other values} $groups {
+            if {[tcl::mathfunc::min {*}$values] < $lo - 1e-6 || [tcl::mathfunc::max {*}$values] > $lo + $width} { incr outside }
+        }
+        set off [expr {abs($lo + $width / 2 - $mean)}]
+        if {$best eq "" || $outside < [lindex $best 1] || $outside == [lindex $best 1] && $off < [lindex $best 2]} {
+            set best [list $lo $outside $off]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# Nets of the clock tree that reach clk through buffers alone
+proc ungated_nets {} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm clk] getNet]
+    set seen [dict create [$clock_net getName] 1]
+    set nets [list $clock_net]
+    set front [list $clock_net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set inst [$sink getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL" && ![dict exists $seen [$out getName]]} {
+                    dict set seen [$out getName] 1
+                    lappend nets $out
+                    lappend next $out
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}
+
+# Names of the nets at and below a head's output
+proc branch_nets {inst} {
+    set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
+    set below [dict create]
+    set front [list [$output getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $below [$net getName]]} continue
+            dict set below [$net getName] 1
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set y [[$sink getInst] findITerm Y]
+                if {$y ne "NULL"} { lappend next [$y getNet] }
+                set g [[$sink getInst] findITerm GCLK]
+                if {$g ne "NULL"} { lappend next [$g getNet] }
+            }
+        }
+        set front $next
+    }
+    return $below
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set log [open $reports/clock_eco.txt w]
+extract_both round0
+set groups [head_groups]
+write_register_clock_report $groups $reports/clock_before.txt
+set delay_count 0
+set routed 0
+
+for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+    set lo [best_window $groups $clock_eco_window]
+    set hi [expr {$lo + $clock_eco_window}]
+    set centre [expr {($lo + $hi) / 2}]
+    puts $log [format "round %d: window %.1f .. %.1f ps" $round $lo $hi]
+
+    # Each head outside the window gets an edit, judged on the timer's estimate for the nets it changes and
+    # taken back if that does not bring the group nearer the window
+    global_route -start_incremental
+    set rewire {}
+    set new_cells {}
+    set changed 0
+    set spare_feeders {}
+    dict for {head arrivals} $groups {
+        set min [tcl::mathfunc::min {*}$arrivals]
+        set max [tcl::mathfunc::max {*}$arrivals]
+        if {$min >= $lo && $max <= $hi} continue
+        set inst [$block findInst $head]
+        set pin [head_input $inst]
+        set net [$pin getNet]
+        set net_name [$net getName]
+        set outside [expr {max(0.0, $lo - $min, $max - $hi)}]
+        set before [get_property [sta_pin $pin] arrival_max_rise]
+        if {$max > $hi} {
+            # Feeds tried: the net one level up, and every ungated tree net whose driver lies near the head and
+            # outside the head's own branch
+            set feeder [driver_of $net]
+            set candidates {}
+            if {$feeder ne "NULL" && [string match BUF* [[$feeder getMaster] getName]]} {
+                lappend candidates [[$feeder findITerm A] getNet]
+            }
+            lassign [$inst getLocation] hx hy
+            set below [branch_nets $inst]
+            foreach candidate [ungated_nets] {
+                if {$candidate eq $net || [dict exists $below [$candidate getName]]} continue
+                if {[string match clock_leaf_net_* [$candidate getName]]} continue
+                set driver [driver_of $candidate]
+                if {$driver eq "NULL"} continue
+                lassign [$driver getLocation] dx dy
+                if {abs($dx - $hx) + abs($dy - $hy) > $clock_eco_feed_reach * $dbu} continue
+                if {[lsearch -exact $candidates $candidate] < 0} { lappend candidates $candidate }
+            }
+            set best ""
+            foreach candidate $candidates {
+                $pin disconnect
+                $pin connect $candidate
+                set shift [expr {[get_property [sta_pin $pin] arrival_max_rise] - $before}]
+                set after [expr {max(0.0, $lo - ($min + $shift), $max + $shift - $hi)}]
+                set off [expr {abs(($min + $max) / 2 + $shift - $centre)}]
+                if {$best eq "" || $after < [lindex $best 0] - 1e-6
+                    || abs($after - [lindex $best 0]) <= 1e-6 && $off < [lindex $best 1]} {
+                    set best [list $after $off $candidate $shift]
+                }
+            }
+            $pin disconnect
+            $pin connect $net
+            if {$best eq "" || [lindex $best 0] >= $outside} {
+                puts $log [format "  late  %-52s %.1f .. %.1f ps: none of %d feeds helps, left" $head $min $max [llength $candidates]]
+                continue
+            }
+            lassign $best after off feed shift
+            $pin disconnect
+            $pin connect $feed
+            lappend rewire $net_name [$feed getName]
+            if {$feeder ne "NULL"} { lappend spare_feeders [$feeder getName] }
+            puts $log [format "  late  %-52s %.1f .. %.1f ps: from %s to %s, of %d feeds (estimated %+.1f ps)" $head $min $max \
+                $net_name [$feed getName] [llength $candidates] $shift]
+        } else {
+            # A delay buffer beside the head, the one with the least delay that brings the group into the window
+            incr delay_count
+            set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_delay_buffers 0]] clock_eco_delay_$delay_count]
+            set delay_net [odb::dbNet_create $block clock_eco_delay_net_$delay_count]
+            $delay_net setSigType CLOCK
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            $pin disconnect
+            $pin connect $delay_net
+            [$buffer findITerm Y] connect $delay_net
+            [$buffer findITerm A] connect $net
+            set best ""
+            foreach master $clock_delay_buffers {
+                $buffer swapMaster [$db findMaster $master]
+                set shift [expr {[get_property [sta_pin $pin] arrival_max_rise] - $before}]
+                set after [expr {max(0.0, $lo - ($min + $shift), $max + $shift - $hi)}]
+                if {$best eq "" || $after < [lindex $best 0] - 1e-6
+                    || abs($after - [lindex $best 0]) <= 1e-6 && $shift < [lindex $best 2]} {
+                    set best [list $after $master $shift]
+                }
+            }
+            lassign $best after master shift
+            if {$after >= $outside} {
+                $pin disconnect
+                $pin connect $net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $delay_net
+                incr delay_count -1
+                puts $log [format "  early %-52s %.1f .. %.1f ps: no delay buffer helps, left" $head $min $max]
+                continue
+            }
+            $buffer swapMaster [$db findMaster $master]
+            lappend rewire $net_name
+            lappend new_cells $buffer
+            puts $log [format "  early %-52s %.1f .. %.1f ps: %s (%s) in front (estimated %+.1f ps)" $head $min $max \
+                [$buffer getName] $master $shift]
+        }
+        incr changed
+    }
+    if {!$changed} { puts $log "  no edit helps"; break }
+
+    # Buffers that feed nothing any more go, with their nets
+    foreach name [lsort -unique $spare_feeders] {
+        set feeder [$block findInst $name]
+        set net [[$feeder findITerm Y] getNet]
+        if {[loads_of $net] == 0} {
+            puts $log "  $name removed"
+            odb::dbInst_destroy $feeder
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # Only the new buffers move: every other cell is held while they are legalized
+    if {[llength $new_cells]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held { $inst setPlacementStatus PLACED }
+        connect_supplies
+    }
+    # Nets that lost or gained a pin are routed again; a net removed with its buffer is gone
+    foreach name [lsort -unique $rewire] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+
+    lassign [split $signal_layers -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $reports/drc.rpt -droute_time_limit $router_time_limit
+    set file [open $reports/drc.rpt]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+    set routed 1
+    puts $log "  $changed heads changed, detailed route: $violations violations"
+
+    extract_both round$round
+    set groups [head_groups]
+    write_register_clock_report $groups $reports/clock_round$round.txt
+    set all {}
+    dict for {head arrivals} $groups { lappend all {*}$arrivals }
+    puts $log [format "  after round %d: %.1f .. %.1f ps, spread %.1f ps" $round [tcl::mathfunc::min {*}$all] \
+        [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+# Hold repair on the extracted layout where the moves took slack below the margin. Cells that it adds, sizes or
+# moves are legalized with every other cell held, and their nets are routed again.
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+report_worst_slack -max -digits 1 > $reports/before_hold.txt
+report_worst_slack -min -digits 1 >> $reports/before_hold.txt
+global_route -start_incremental
+repair_timing -hold -hold_margin $clock_eco_hold_margin
+set new_cells {}
+set new_names [dict create]
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        incr added
+    } elseif {[dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    lappend new_cells $inst
+    dict set new_names $name 1
+}
+puts $log "hold repair: $added buffers added, [expr {[llength $new_cells] - $added}] cells sized or moved"
+if {[llength $new_cells]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    connect_supplies
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+}
+global_route -end_incremental
+if {[llength $new_cells]} {
+    lassign [split $signal_layers -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $reports/drc.rpt -droute_time_limit $router_time_limit
+    set file [open $reports/drc.rpt]
+    puts $log "  detailed route: [regexp -all {violation type} [read $file]] violations"
+    close $file
+    set routed 1
+    extract_both hold
+}
+
+# With nothing changed the router still writes its violation report, on the wiring as it came
+if {!$routed} {
+    lassign [split $signal_layers -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $reports/drc.rpt -droute_time_limit $router_time_limit
+}
+close $log
+
 check_antennas -report_file $reports/antennas.txt
+check_placement -verbose
 save_stage
 
-# After: arrivals and slack on the new extraction
-extract_both after
 write_register_clock_report [register_clock_groups] $reports/clock_after.txt
 report_worst_slack -max -digits 1 > $reports/timing.txt
 report_tns -digits 1 >> $reports/timing.txt
 report_worst_slack -min -digits 1 >> $reports/timing.txt
 report_tns -min -digits 1 >> $reports/timing.txt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $reports/timing.txt
