@@ -48,3 +48,11 @@ and the fill's write gate, placed and routed as an ECO and judged on extracted
 parasitics. Until then the skew stands as an open item. Port registers are
 within 26.7 ps of the mean arrival (limit 47.6 ps), and the 30 macros within
 -19.2 and +8.3 ps of it.
+
+Follow-up: the clock ECO on the routed layout
+---------------------------------------------
+
+The fix on the routed clock nets was then built as the stage ``clock_eco``
+(runs/clock_eco.rst). On the layout of the landed flow, where the grid change
+had moved the spread to 50.2 ps by this measure, it brings the registers'
+arrivals to 23.8 ps at the cost of 1,234 hold buffers.

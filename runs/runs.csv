@@ -25,3 +25,7 @@ gate_balance_trial,final,45.3,0,14.9,0,0,17070,0502a0d+wip,dev build: clock gate
 check_floorplan_fail_2,placed,,,,,,,0502a0d+wip,check_floorplan on damaged copies of the main placed database: each check fails once; runs/check_floorplan_fail.rst
 full2_signoff,signoff,57.6,0,14.0,0,0,17070,3277f83,whole sign-off: FAIL on ir only (3.34% VDD, 3.24% VSS); 27 checks passed; runs/signoff_full2.rst
 ir_fix_dev,signoff,55.1,0,14.4,0,0,17070,898728d,denser M5 over the macros and a centred feed array; sign-off power/ir/drc only: ir 2.03% VDD 2.28% VSS PASS; drc PASS; router timing; runs/ir_drop.rst
+eco_dev,final,55.1,0,14.4,0,0,17070,5791bb8,first clock ECO (late gates one level up) on the landed layout: no gate qualified; spread 50.2 ps unchanged; runs/clock_eco.rst
+e_notiming,routed,,,,0,0,,8469bbf+wip,tree built without looking at the data paths: routed spread 46.5 ps before any ECO; left out; runs/clock_eco.rst
+rct_dev2,final,31.3,0,3.7,0,0,,8469bbf+wip,the router's own routed-tree repair judged by skew: spread 31.4 ps; hold 3.7 ps; left out; runs/clock_eco.rst
+main_clock_eco,final,49.3,0,8.6,0,0,19800,8469bbf,clock ECO to a 24 ps window and hold repair to 8 ps: spread 23.8 ps (from 50.2); 1234 hold buffers; route check PASS; runs/clock_eco.rst
