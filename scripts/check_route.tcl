@@ -182,6 +182,26 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
     }
 }
 
+# Slew and capacitance at both corners on the extracted wires, once for both modes, with the scan enable free:
+# each mode holds it constant, but it switches between them and sign-off judges its tree as well
+if {$mode eq "func" && [file exists $spef]} {
+    unset_case_analysis [get_ports scan_en]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set electrical [sta::redirect_string_end]
+    set file [open $reports/electrical_$mode.txt w]
+    puts $file $electrical
+    close $file
+    set over [regexp -all -line {VIOLATED} $electrical]
+    if {$over} {
+        set worst [lindex [regexp -all -inline -line {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $electrical] 0]
+        miss electrical "$over pins over their slew or capacitance limit with scan_en free (report electrical_$mode.txt): $worst"
+    } else {
+        pass "no pin over its slew or capacitance limit, scan_en free"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 set out [open $reports/check_route_$mode.txt w]
 puts $out [join $notes \n]
 puts $out "[expr {$misses ? "FAIL" : "PASS"}]: $misses misses"
