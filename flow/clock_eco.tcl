@@ -21,6 +21,9 @@ set clock_delay_buffers {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_S
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 # Hold repair after the moves, up to this slack (ps): the moves shift registers of neighbouring scan cells apart
 set clock_eco_hold_margin 8
+# Slew and capacitance repair after the moves aims this share (%) under the limits: sign-off's extraction read the
+# scan enable's slowest edge 350 ps where the limit is 320
+set clock_eco_slew_margin 20
 # A late head looks for a new feed among tree nets whose driver lies within this distance (um)
 set clock_eco_feed_reach 40.0
 
@@ -326,8 +329,8 @@ for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
     puts $log [format "  after round %d: %.1f .. %.1f ps, spread %.1f ps" $round [tcl::mathfunc::min {*}$all] \
         [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
-# Hold repair on the extracted layout where the moves took slack below the margin. Cells that it adds, sizes or
-# moves are legalized with every other cell held, and their nets are routed again.
+# Slew, then hold repair on the extracted layout where the moves took slack below the margin. Cells that they
+# add, size or move are legalized with every other cell held, and their nets are routed again.
 set before_cells [dict create]
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -335,6 +338,11 @@ foreach inst [$block getInsts] {
 report_worst_slack -max -digits 1 > $reports/before_hold.txt
 report_worst_slack -min -digits 1 >> $reports/before_hold.txt
 global_route -start_incremental
+# Slew and capacitance first, with the scan enable free: the functional constraints hold it constant, so no
+# earlier repair saw its tree, but it switches between the modes and sign-off judges it
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $clock_eco_slew_margin -cap_margin $clock_eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $clock_eco_hold_margin
 set new_cells {}
 set new_names [dict create]
@@ -349,7 +357,7 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
     dict set new_names $name 1
 }
-puts $log "hold repair: $added buffers added, [expr {[llength $new_cells] - $added}] cells sized or moved"
+puts $log "slew and hold repair: $added buffers added, [expr {[llength $new_cells] - $added}] cells sized or moved"
 if {[llength $new_cells]} {
     set held {}
     foreach inst [$block getInsts] {
