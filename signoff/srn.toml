@@ -1,6 +1,9 @@
 # Sign-off configuration of the flat block srn
 include = "signoff/srn.limits.toml"
 design = "design.json"
+# The timing audit of the routed block runs single-threaded for about an hour; in the clean-checkout run
+# full3 it did not end within the 60 minutes of the default time-outs, so they are doubled.
+patience = 6
 
 # Another layout, such as a saved copy of a run, is judged with -D layout=FOLDER
 [vars]
