@@ -177,6 +177,16 @@ sign-off limit at TT). The feed must lie on the ungated part of the tree.
 A leaf behind a clock gate would clock the macro only in the cycles in
 which that gate is enabled (design review, section Later findings).
 
+The tree builder balances each clock gate at its clock pin, and its estimates
+do not rank the branches as extraction does, so once routed the registers'
+arrivals spread about 50 ps. A clock ECO on the routed database (stage
+``clock_eco``) groups the registers by the clock gate or leaf buffer in front
+of them and brings every group into a 24 ps window at SS: late groups take a
+feed from a nearby tree net, early ones get a delay buffer, each edit is
+judged on the timer's estimate, and three rounds run on fresh extractions.
+Hold is then repaired to 8 ps, since the edits move registers of
+neighbouring scan cells apart (runs/clock_eco.rst).
+
 ======================================  ===========================  ==========================
 target                                  value                        route_192_final
 ======================================  ===========================  ==========================
