@@ -28,4 +28,7 @@ ir_fix_dev,signoff,55.1,0,14.4,0,0,17070,898728d,denser M5 over the macros and a
 eco_dev,final,55.1,0,14.4,0,0,17070,5791bb8,first clock ECO (late gates one level up) on the landed layout: no gate qualified; spread 50.2 ps unchanged; runs/clock_eco.rst
 e_notiming,routed,,,,0,0,,8469bbf+wip,tree built without looking at the data paths: routed spread 46.5 ps before any ECO; left out; runs/clock_eco.rst
 rct_dev2,final,31.3,0,3.7,0,0,,8469bbf+wip,the router's own routed-tree repair judged by skew: spread 31.4 ps; hold 3.7 ps; left out; runs/clock_eco.rst
-main_clock_eco,final,49.3,0,8.6,0,0,19800,8469bbf,clock ECO to a 24 ps window and hold repair to 8 ps: spread 23.8 ps (from 50.2); 1234 hold buffers; route check PASS; runs/clock_eco.rst
+main_clock_eco,final,49.3,0,8.6,0,0,19800,8469bbf,clock ECO to a 24 ps window and hold repair to 8 ps: spread 23.8 ps (from 50.2); 1234 hold buffers; route check PASS; area is final/area.txt (macros included); runs/clock_eco.rst
+full3_signoff,signoff,49.4,0,14.2,0,0,,5791bb8,make signoff from a clean checkout in 107 min: FAIL on electrical (scan enable tree slew 350 ps) and the timing audit's time-out; own checks PASS; runs/signoff_full3.rst
+main_slew_fix,final,49.4,0,8.6,0,0,,efe133f,clock ECO stage with slew repair (scan_en free): route check PASS incl. the new slew check; spread 23.8 ps; equivalence and scan shift PASS
+full5_signoff,signoff,43.2,0,7.8,0,0,,efe133f,whole sign-off: SIGNOFF PASS (28 passed); clock skew 21.5 ps; ir 2.03% VDD 2.28% VSS; power 275.1 mW; 86882 placed cells; runs/signoff_full5.rst
