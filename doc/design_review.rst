@@ -133,8 +133,8 @@ Plan review
        ``scripts/check_floorplan.tcl`` holds the SLVT share to 28%. The
        ``sweep`` run takes every entry's count up to 144 uses and back,
        and catches count-logic faults in single entries. Sign-off on the
-       routed block (run full2) reads +57.6 ps of setup slack at SS
-       (runs/signoff_full2.rst).
+       routed block reads +57.6 ps of setup slack at SS in run full2 and
+       +43.2 ps in run full5, after the clock ECO (runs/signoff_full5.rst).
    * - 11
      - One macro (50 fF of clock pins) on a BUFx4 register leaf doubles the
        leaf's delay at SS and takes its TT slew to 147 ps against 60 ps,
@@ -146,10 +146,11 @@ Plan review
        30 macros arrive within -15 and +21 ps of the mean register
        arrival at SS, with a clock pin slew of 47.7 ps at TT, and the
        port registers lie within 46.6 ps of the mean (runs/route_first.rst).
-       The sign-off ``clocks`` item passes in run full2 (port registers
-       within 14.4 ps of the mean, clock slew 25.7 ps at TT). The skew at
-       the flops is 37.0 ps against the plan's 30 ps and stands in the
-       pending list (runs/clock_skew.rst). See also later finding 3.
+       The sign-off ``clocks`` item passes in run full5 (port registers
+       within 11.4 ps of the mean, clock slew 30.1 ps at TT). The skew at
+       the flops, 37.0 ps in run full2, is 21.5 ps in run full5 after the
+       clock ECO on the routed layout (runs/clock_eco.rst). See also later
+       finding 3.
    * - 12
      - 73 mW of macros and about as much logic in 380 x 76 um is about
        5 W/mm2. A 50 um feed pitch on M9 then gives about 8.5% drop against
@@ -164,7 +165,8 @@ Plan review
        plan's 146 mW) failed in run full2 at 3.34% and 3.24%
        (runs/signoff_full2.rst). Denser M5 straps over the macros and a
        centred feed array brought it to 2.03% and 2.28% in sign-off's ir
-       check (run ir_fix, runs/ir_drop.rst).
+       check (run ir_fix, runs/ir_drop.rst), which passes whole in run
+       full5 at the same figures.
    * - 13
      - Bottom-up, the first west region holds about 62% of its free area
        while the port channels sit at 21%. With 8 to 24% growth the west
@@ -301,7 +303,7 @@ Faults found by later work are recorded in the same way.
        item. Covered by ``make equivalence
        EQ_LAYOUT=build/flow/final/srn.odb`` on the routed database, which
        CI runs and which passes, and by sign-off's ``equiv`` and ``rtl``
-       items, which pass in run full2.
+       items, which pass in runs full2 and full5.
    * - 4
      - Gate-level runs start from a random state. The bench judged
        translation results from the first cycle, before reset had acted,

@@ -125,7 +125,7 @@ The block is one sign-off level, and the limit of 3% static drop on each
 rail (21 mV at TT, 0.7 V) applies to it by itself, from its own feed points
 to the cell rails. We design the block to 2.4% (16.8 mV). Sign-off's
 ``ir`` check on the routed block, at the workload's 275 mW, reads 2.03% on
-VDD and 2.28% on VSS, 15.9 mV at the worst point (Harriero-SRN design plan,
+VDD and 2.28% on VSS, 16.0 mV at the worst point in run full5 (Harriero-SRN design plan,
 section Power grid).
 
 These figures take the nominal supply at every feed point. The core's grid
@@ -134,6 +134,6 @@ in the core's grid up to them is outside the block's 3% and is the core's
 to budget.
 
 The grid is sized for 73 mW in the 30 macros (2.5 mW per 128x64 and
-1.5 mW per 64x64) and an estimated as much again in the logic. The
-sign-off ``power`` item gives the measured figure, which will be recorded
-in runs/.
+1.5 mW per 64x64) and an estimated as much again in the logic. Sign-off's
+``power`` item reads 275.1 mW at TT on the workload, 246.7 mW of it in the
+macros (run full5, runs/signoff_full5.rst).

@@ -187,17 +187,19 @@ judged on the timer's estimate, and three rounds run on fresh extractions.
 Hold is then repaired to 8 ps, since the edits move registers of
 neighbouring scan cells apart (runs/clock_eco.rst).
 
-======================================  ===========================  ==========================
-target                                  value                        route_192_final
-======================================  ===========================  ==========================
-skew at the flops                       30 ps or less                not recorded in runs/
-port registers against mean arrival     within 5% of the period      within 46.6 ps
+======================================  ===========================  ==========================  ==========================
+target                                  value                        route_192_final             full5
+======================================  ===========================  ==========================  ==========================
+skew at the flops                       30 ps or less                not recorded                21.5 ps
+port registers against mean arrival     within 5% of the period      within 46.6 ps              within 11.4 ps
                                         (47.6 ps)
-macro clock pins                        at the mean arrival          -15 to +21 ps at SS
-macro clock pin slew                    60 ps at TT                  47.7 ps at TT
-======================================  ===========================  ==========================
+macro clock pins                        at the mean arrival          -15 to +21 ps at SS         (not reported)
+macro clock pin slew                    60 ps at TT                  47.7 ps at TT               30.1 ps at TT (all pins)
+======================================  ===========================  ==========================  ==========================
 
-The last column is the main build's clock tree (runs/route_first.rst).
+The route_192_final column is the first main build's clock tree, by the flow's
+own reports (runs/route_first.rst); the full5 column is sign-off's, on the
+layout with the clock ECO (runs/signoff_full5.rst).
 
 Reset
 -----
@@ -474,7 +476,8 @@ the worst at +61.0 ps, with an SLVT share of 4.1% after placement
 registers are still the worst endpoints at placement, at +30.6 ps
 (runs/entries.rst). The main build closes with +6.0 ps on the router's own
 extraction (run route_192_final). Sign-off's timing on the routed block
-has not been recorded in runs/ yet.
+with the clock ECO is +43.2 ps of setup at SS, its worst endpoint a retire
+line register (run full5, runs/signoff_full5.rst).
 
 Macro read stage
 ~~~~~~~~~~~~~~~~

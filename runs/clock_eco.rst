@@ -104,5 +104,10 @@ Build ``main`` at commit 8469bbf, stage ``clock_eco`` and ``final``:
   shift; the routed netlist is proved equivalent to the RTL (45 s), and the
   scan shift passes.
 
-Sign-off's own figure for this layout is in the whole run that follows
-(runs/signoff_full4.rst).
+The whole run full3 then showed a slew miss in the scan enable's tree, which
+both modes hold constant (runs/signoff_full3.rst). The stage now repairs
+slew and capacitance with ``scan_en`` free, 20% under the limits, before the
+hold repair (commit efe133f): 1,236 buffers added and 169 cells sized or
+moved in all, setup +49.4 ps, hold +8.6 ps, spread still 23.8 ps. Sign-off
+read a clock skew of 21.5 ps on that layout and passed it whole
+(runs/signoff_full5.rst).

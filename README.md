@@ -12,46 +12,48 @@ ASAP7 at 1.05 GHz (952 ps), with 30 register-file macros.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run, `full2`, judged
-the layout that the flow of commit 3277f83 builds (RTL frozen at 15ed27f) and
-ended SIGNOFF FAIL, with static IR drop as its only failing check (27
-checks passed; [runs/signoff_full2.rst](runs/signoff_full2.rst), figures in
-runs/signoff.csv). The grid was then changed (commit 898728d,
-[runs/ir_drop.rst](runs/ir_drop.rst)), and sign-off's power, ir and drc
-checks passed on the layout it builds (run `ir_fix`). The other checks have
-not yet run whole on that layout; CI's own route check holds its timing,
-wiring and legality. The clock skew, which the project measures against
-the plan's target, stands in [signoff/pending](signoff/pending).
+The block is **signed off**: the whole sign-off run `full5` ended SIGNOFF
+PASS, 28 checks passed and none failed, on the layout that the flow of
+commit efe133f builds (RTL frozen at 15ed27f); signoff/pending is empty.
+The figures below are from that run unless the table says otherwise
+([runs/signoff_full5.rst](runs/signoff_full5.rst), runs/signoff.csv), and
+the layout picture comes from the same build. `make signoff` has run end to
+end from a clean checkout (run `full3`, commit 5791bb8, 107 minutes); that
+run failed on a slew and on a time-out, both fixed before full5
+([runs/signoff_full3.rst](runs/signoff_full3.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +57.6 ps at SS, +157.3 at TT, +205.7 at FF | full2 |
-| hold | 8 ps uncertainty, SS and FF | hold slack +36.0 ps at SS, +14.0 ps at FF | full2 |
-| shift mode | 10 ns, scan_en held 1 | setup slack +9.06 ns, hold +14.0 ps | full2 |
-| port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | full2 |
-| sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 | bench `workload` |
-| translation latency | at most 5 cycles | 5 | bench `workload` |
-| size | about 80,000 placed instances, 30 macros | 81,489 instances after placement at ENTRIES = 192 (CI run of the landed flow) and 84,297 cells in the routed layout of full2 (fill and taps left out), 30 macros; 67,642 synthesized cells | CI, full2; runs/entries.rst |
-| outline | about 5:1 from 56% | die 392.742 x 81.0 um (31,812 um2, 4.85:1), fixed at RTL freeze | full2 |
-| routing layers | signals on M1 to M7 | M2 to M7 used (routing) | full2 |
-| SLVT share | at most 28% of cells | 8.1% of 81,489 cells | check_floorplan in a CI run of the landed flow |
-| static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (3.34% and 3.24% on the earlier grid in full2) | ir_fix |
-| clock skew at the flops | at most 30 ps | 37.0 ps (**open**) | full2; runs/clock_skew.rst |
-| port registers | within 5% of the period of the mean arrival | port registers within 14.4 ps of the mean (limit 47.6 ps) | full2 |
-| DRC, LVS | no class beyond a stock block's; no error | DRC clean (0 beyond the stock markers); LVS clean | full2 |
-| coverage | 90% of lines and branches | 100%, 100% | full2 |
-| mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | full2 |
-| power | (reported) | 274.9 mW at TT on the workload | full2 |
+| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +43.2 ps at SS, +143.0 at TT, +196.9 at FF; TNS 0 | full5 |
+| hold | 8 ps uncertainty, SS and FF | hold slack +35.8 ps at SS, +18.8 at TT, +7.8 at FF | full5 |
+| shift mode | 10 ns, scan_en held 1 | setup slack +9.00 ns, hold +7.8 ps | full5 |
+| port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | full5 |
+| sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 | full5, bench `workload` |
+| translation latency | at most 5 cycles | 5 | full5, bench `workload` |
+| size | about 80,000 placed instances, 30 macros | 86,882 placed cells in the routed layout (fill and taps left out), 81,489 instances after placement, 30 macros; 67,642 synthesized cells | full5; full3; runs/entries.rst |
+| outline | about 5:1 from 56% | die 392.742 x 81.0 um (31,812 um2, 4.85:1), core 390.582 x 78.84 um, fixed at RTL freeze | full5 |
+| routing layers | signals on M1 to M7 | M2 to M7 used (routing) | full5 |
+| SLVT share | at most 28% of cells | 8.1% of 81,489 cells after placement | check_floorplan in full3 |
+| static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (16.0 mV) | full5 |
+| clock skew at the flops | at most 30 ps | 21.5 ps (sign-off's clock_skew_ns); 23.8 ps by the project's own measure at SS | full5; runs/clock_eco.rst |
+| port registers | within 5% of the period of the mean arrival | within 11.4 ps of the mean (limit 47.6 ps) | full5 |
+| DRC, LVS | no class beyond a stock block's; no error | DRC clean (0 beyond the stock markers); LVS clean | full5 |
+| coverage | 90% of lines and branches | 100%, 100% | full5 |
+| mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | full5 |
+| power | (reported) | 275.1 mW at TT on the workload, 246.7 mW of it in the macros | full5 |
 
 Each figure names its run, and runs/runs.csv gives the commit of every run.
 
 Closed: function and the bench's figures, timing in both modes at every
-corner, equivalence of the synthesized and the routed netlist with the RTL,
-structure, crossings, placement, routing, DRC, LVS, power and static drop,
-and the project's own scan, reset, floorplan and route checks. Open: the
-clock skew at the flops (pending list), and a whole sign-off run on the
-layout with the changed grid.
+corner, clock skew, equivalence of the synthesized and the routed netlist
+with the RTL, structure, crossings, placement, routing, DRC, LVS, power and
+static drop, and the project's own scan, reset, floorplan and route checks.
 
+Weaknesses that remain without a failing check: hold at FF is +7.8 ps, and
+timing at the next level up can read hold inside a block a few ps worse; the
+clock ECO's slew and hold repair added 1,236 buffers (runs/clock_eco.rst); the routed layout
+holds 86,882 placed cells against the estimate of about 80,000; sign-off's
+DRC deck ran on 72 of the die's 360 windows, as it draws them.
 
 ## Documents
 
@@ -105,15 +107,16 @@ Yosys, Verilator, KLayout, and the installed sign-off command `signoff`. Only
 | `make trial` | the entry state and rename map synthesized and placed alone at SS |
 
 `make ci` runs the tool check, the bench with coverage and the mutants, the
-reset check, the flow at full size through detailed routing, the early
-sign-off on the placed DEF, the route check (which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro, an
-unconnected supply, an unrouted net, a router violation or negative slack
-that signoff/pending does not list), the equivalence proof of the routed
-netlist and the scan shift through it. `.ci/run` installs what it needs and
-calls it; a run from a clean clone took 24 minutes on 15 cores. `make
-signoff` runs outside CI; its parts have run, but not yet the whole target
-from a clean checkout.
+reset check, the flow at full size through detailed routing and the clock
+ECO, the early sign-off on the placed DEF, the route check (which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro,
+an unconnected supply, an unrouted net, a router violation, a pin over its
+slew or capacitance limit, or negative slack that signoff/pending does not
+list), the equivalence proof of the routed netlist and the scan shift
+through it. `.ci/run` installs what it needs and calls it; a run from a
+clean clone of commit 2da3d32 took 25 minutes on 15 cores, beside a
+sign-off run. `make signoff` runs outside CI; from a clean checkout it took
+107 minutes (run full3).
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
