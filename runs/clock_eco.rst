@@ -25,7 +25,7 @@ them, the registers fall into three parts:
   329 ps).
 
 The tree builder reports 9.5 ps of skew for its own tree, and warns that the
-timer sees the registers 55.1 ps apart (CTS-0928): it balances the clock
+timer sees the registers 55.1 ps apart: it balances the clock
 gates' pins, not the registers behind them.
 
 What was tried
@@ -58,7 +58,7 @@ ungated, so it changed nothing.
 
 A tighter -max_skew leaves the tree builder's result unchanged: it keeps
 46 ps back for routing and legalizing and reports that it balanced the tree
-(CTS-0911). Building the tree without the data paths gave 46.5 ps once
+(tools/layout_excerpts.txt). Building the tree without the data paths gave 46.5 ps once
 routed: the spread does not come from skew on purpose.
 
 The router's own tree repair brings the spread to about 31 ps, but it
