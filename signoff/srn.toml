@@ -43,8 +43,3 @@ reason = "scan flops and chains are added by the physical flow after synthesis"
 
 [power]
 workload = "test=workload"
-
-# The outline, fixed at RTL freeze (commit 15ed27f)
-[[goal]]
-figure = "die_area_um2"
-max = 31813
