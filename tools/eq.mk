@@ -6,7 +6,10 @@ NETCHECK := build/netcheck
 EQ_LAYOUT ?= $(BUILD)/place/srn.odb
 EQ_NETLIST ?= $(NETCHECK)/srn.v
 EQ_FOLDER := $(NETCHECK)/eq
-EQ_HINTS := $(BUILD)/synth/stages
+EQ_HINTS ?= $(BUILD)/synth/stages
+EQ_SYNTH ?= $(BUILD)/synth/srn.v
+EQ_RTL ?= $(RTL)
+EQ_INCLUDE ?= rtl
 EQ_THREADS ?= 4
 EQ_WALL ?= 1800
 
@@ -24,17 +27,17 @@ $(NETCHECK)/srn.v: $(EQ_LAYOUT)
 # Reference from the RTL. The RTL ties scan_out low and the stitched netlist drives it from the chains, so the
 # port is left out of both.
 $(EQ_FOLDER)/ref.sum: FORCE
-	$(call content_sum,$(RTL) tools/eq.mk,$(TOP) $(SYNTH_PARAMETERS) $(SS_LIBS))
+	$(call content_sum,$(EQ_RTL) tools/eq.mk,$(TOP) $(SYNTH_PARAMETERS) $(SS_LIBS))
 
 $(EQ_FOLDER)/in/ref.v: $(EQ_FOLDER)/ref.sum
 	@mkdir -p $(@D)
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -I rtl $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) -I $(EQ_INCLUDE) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 	    --remove-port scan_out --findings $(EQ_FOLDER)/ref_findings.txt --threads $(EQ_THREADS) \
-	    -o $@ $(RTL) > $(EQ_FOLDER)/ref.log 2>&1
+	    -o $@ $(EQ_RTL) > $(EQ_FOLDER)/ref.log 2>&1
 
 # The check runs in the real folder, not through the build link, with its inputs one folder below.
 .PHONY: equivalence
-equivalence: $(EQ_FOLDER)/in/ref.v $(EQ_NETLIST) $(BUILD)/synth/srn.v
+equivalence: $(EQ_FOLDER)/in/ref.v $(EQ_NETLIST) $(EQ_SYNTH)
 	python3 tools/eq_inputs.py --netlist $(EQ_NETLIST) --folder $(EQ_FOLDER) --top $(TOP) \
 	    --remove-port scan_out --constant scan_en=0 --clock clk $(addprefix --liberty ,$(SS_LIBS)) \
 	    --hints $(EQ_HINTS) --golden-x $(EQ_GOLDEN_X) --wall $(EQ_WALL) --threads $(EQ_THREADS)
