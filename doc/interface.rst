@@ -396,15 +396,55 @@ type, D/B and the unusable mark.
   - expand-up (code, or data with type bit 2 clear): ``eff + size - 1`` is
     above the limit;
   - expand-down (data with type bit 2 set): ``eff`` is at or below the
-    limit, or ``eff + size - 1`` is above the upper bound ``0xFFFF_FFFF``.
+    limit, or ``eff + size - 1`` is above the upper bound given below.
 
   The sums are computed without wrapping. The fault is #SS(0) for SS and
   #GP(0) for every other segment. The linear address is driven even when the
   request faults.
 
-In this revision the expand-down upper bound is 4 GiB whatever the D/B bit.
-The next stepping takes 64 KiB when D/B is clear; first silicon leaves that
-case to a microcode assist.
+Expand-down upper bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The upper bound of an expand-down segment depends on the revision. The base
+takes 4 GiB whatever the D/B bit and leaves the 64 KiB case to a microcode
+assist. Revision B, the next stepping, takes 64 KiB when D/B is clear.
+
+========  =================  =================
+revision  D/B clear          D/B set
+========  =================  =================
+base      ``0xFFFF_FFFF``    ``0xFFFF_FFFF``
+B         ``0xFFFF``         ``0xFFFF_FFFF``
+========  =================  =================
+
+The examples below use 32-bit addresses, and 64-bit addresses in 64-bit
+mode. The expand-down segments have limit ``0xFFF``, so the lower bound
+passes. The expand-up data and the code (conforming and readable) have limit
+``0xF_FFFF``. The linear address is the same in both revisions.
+
+========================  ===  ===============  =====  =============  ==========
+segment                   D/B  offset           bytes  base revision  revision B
+========================  ===  ===============  =====  =============  ==========
+expand-down data          0    ``0xFFFF``       1      none           none
+expand-down data          0    ``0xFFFF``       2      none           #GP(0)
+expand-down data          0    ``0x1_0000``     1      none           #GP(0)
+expand-down data          0    ``0xFFFE``       4      none           #GP(0)
+expand-down data          0    ``0xFFFC``       4      none           none
+expand-down stack (SS)    0    ``0xFFFE``       4      none           #SS(0)
+expand-down data          1    ``0xFFFF``       2      none           none
+expand-down data          1    ``0x1_0000``     1      none           none
+expand-down data          1    ``0xFFFE``       4      none           none
+expand-down data          1    ``0xFFFF_FFFE``  4      #GP(0)         #GP(0)
+expand-up data            0    ``0x1_0000``     1      none           none
+expand-up data            0    ``0xFFFE``       4      none           none
+code, load port           0    ``0x1_0000``     1      none           none
+code, load port           0    ``0xFFFE``       4      none           none
+expand-down, 64-bit mode  0    ``0x1_0000``     1      none           none
+expand-down, 64-bit mode  0    ``0xFFFE``       4      none           none
+========================  ===  ===============  =====  =============  ==========
+
+With 16-bit addresses the end offset is still computed without wrapping, so
+a 2-byte access at ``0xFFFF`` ends at ``0x1_0000`` and faults in revision B
+when D/B is clear.
 
 Retire
 ------
