@@ -7,6 +7,7 @@ SHELL := /bin/bash
 TOP := srn
 ENTRIES ?=
 BUILD := build/flow
+ECO := build/eco
 
 include tools/tools.mk
 
@@ -42,10 +43,11 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS FF_LIBS TT_LIBS
 # A stage is redone when the content of its inputs changes, not their dates: its inputs are hashed into an
 # inputs.sum that is rewritten only when the hash differs, and its outputs depend on that file.
 # $(call content_sum,FILES,WORDS): rewrite $@ only when the files or words change
+# The new sum goes to a file of the shell's own, since two makes may check one stage at once.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -109,6 +111,8 @@ $(BUILD)/final/gds.sum: $(BUILD)/final/srn.odb FORCE
 $(BUILD)/final/srn.gds: $(BUILD)/final/gds.sum
 	$(STREAM_CMD) -rd input_def=$(BUILD)/final/srn.def -rd output_gds=$@ -r flow/stream.py > $(BUILD)/final/stream.log 2>&1
 
+$(BUILD)/stitch/scan_chains.txt: $(BUILD)/stitch/srn.odb
+
 .PHONY: floorplan pdn place cts route final check_floorplan
 floorplan: $(BUILD)/pdn/srn.odb
 pdn: $(BUILD)/pdn/srn.odb
@@ -125,17 +129,18 @@ check_floorplan: $(BUILD)/place/srn.odb
 ROUTE_CHECK_INPUT ?= $(BUILD)/final/srn.odb
 ROUTE_CHECK_DRC ?= $(BUILD)/clock_eco/drc.rpt
 ROUTE_CHECK_PENDING ?= signoff/pending
+ROUTE_CHECK_BUILD ?= $(BUILD)
 ROUTE_CHECK_MODES := func shift
 
 .PHONY: route-check
 route-check: $(addprefix route-check-,$(ROUTE_CHECK_MODES))
 
 route-check-%: $(ROUTE_CHECK_INPUT) FORCE
-	@mkdir -p $(BUILD)/route_check
-	STAGE=route_check MODE=$* BUILD=$(BUILD) INPUT=$(ROUTE_CHECK_INPUT) DRC_REPORT=$(ROUTE_CHECK_DRC) \
-	PENDING=$(ROUTE_CHECK_PENDING) $(PNR_CMD) -log $(BUILD)/route_check/$*.log scripts/check_route.tcl > /dev/null || \
-	    { grep -E '^(MISS|FAIL|Error)' $(BUILD)/route_check/$*.log; exit 1; }
-	grep -E '^(allowed|PASS)' $(BUILD)/route_check/$*.log
+	@mkdir -p $(ROUTE_CHECK_BUILD)/route_check
+	STAGE=route_check MODE=$* BUILD=$(ROUTE_CHECK_BUILD) INPUT=$(ROUTE_CHECK_INPUT) DRC_REPORT=$(ROUTE_CHECK_DRC) \
+	PENDING=$(ROUTE_CHECK_PENDING) $(PNR_CMD) -log $(ROUTE_CHECK_BUILD)/route_check/$*.log scripts/check_route.tcl \
+	    > /dev/null || { grep -E '^(MISS|FAIL|Error)' $(ROUTE_CHECK_BUILD)/route_check/$*.log; exit 1; }
+	grep -E '^(allowed|PASS)' $(ROUTE_CHECK_BUILD)/route_check/$*.log
 
 # Any layout script on a stage's database, e.g. make script SCRIPT=x.tcl INPUT=build/flow/place/srn.odb
 .PHONY: script
@@ -158,30 +163,42 @@ layout-image: doc/layout.png
 
 # ---------------------------------------------------------------- views
 
-# Hand-off views of the final layout. Each corner's timing model comes from a session of its own, on an SDC
-# without the ports' driving cell.
-VIEWS := $(BUILD)/views
+# Hand-off views of one revision's final layout: make views (the base) or make views REVISION=b. Each corner's
+# timing model comes from a session of its own, on an SDC without the ports' driving cell; the mode SDCs are
+# handed over as the constraints hold them.
+REVISION ?= base
+VIEWS := build/views/$(REVISION)
+VIEWS_LAYOUT := $(if $(filter b,$(REVISION)),$(ECO)/final,$(if $(filter base,$(REVISION)),$(BUILD)/final,$(error REVISION is base or b)))
 VIEW_CORNERS := SS TT FF
 
-$(VIEWS)/sdc/srn_func.sdc: $(SDC_FILES)
+$(VIEWS)/model_sdc/srn_func.sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	cp $(FUNC_SDC) $@
 	grep -v set_driving_cell constraints/srn_ports.sdc > $(@D)/srn_ports.sdc
 
-$(VIEWS)/srn_%.lib: $(BUILD)/final/srn.odb $(VIEWS)/sdc/srn_func.sdc flow/views.tcl
-	STAGE=views VIEW=corner CORNER=$* VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< FUNC_SDC=$(VIEWS)/sdc/srn_func.sdc \
+$(VIEWS)/sdc/srn_func.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(SDC_FILES) $(@D)
+
+$(VIEWS)/srn_%.lib: $(VIEWS_LAYOUT)/srn.odb $(VIEWS)/model_sdc/srn_func.sdc flow/views.tcl
+	STAGE=views VIEW=corner CORNER=$* VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< FUNC_SDC=$(VIEWS)/model_sdc/srn_func.sdc \
 	    $(PNR_CMD) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null
 
-$(VIEWS)/srn.lef: $(BUILD)/final/srn.odb flow/views.tcl
+$(VIEWS)/srn.lef: $(VIEWS_LAYOUT)/srn.odb flow/views.tcl
 	@mkdir -p $(@D)
 	STAGE=views VIEW=common VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< $(PNR_CMD) -log $(VIEWS)/common.log flow/views.tcl > /dev/null
 
-$(VIEWS)/srn.gds: $(BUILD)/final/srn.gds
+$(VIEWS)/srn.gds: $(VIEWS_LAYOUT)/srn.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: views
-views: $(VIEWS)/srn.gds $(VIEWS)/srn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srn_$(corner).lib)
+.PHONY: views views-all
+views: $(VIEWS)/srn.gds $(VIEWS)/srn.lef $(VIEWS)/sdc/srn_func.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srn_$(corner).lib)
+	@echo "views of revision $(REVISION) from $(VIEWS_LAYOUT) in $(VIEWS):"; ls $(VIEWS)
+
+views-all:
+	$(MAKE) views REVISION=base
+	$(MAKE) views REVISION=b
 
 # ---------------------------------------------------------------- entry-state trial
 
@@ -208,11 +225,54 @@ $(TRIAL)/place/srn_trial.odb: $(TRIAL)/place/inputs.sum
 .PHONY: trial
 trial: $(TRIAL)/place/srn_trial.odb
 
-# ---------------------------------------------------------------- bench
+# ---------------------------------------------------------------- revision B
 
-# ---------------------------------------------------------------- sign-off
+# Revision B is the base's routed database with one change made by ECO. Its RTL and bench changes are patches
+# applied to a copy of the sources, so the base still rebuilds from the same checkout.
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/revision_b_rtl.patch eco/revision_b_bench.patch
+ECO_COPIED := rtl tb model tests macros scripts tools
+ECO_SOURCES := $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort)
 
-# ---------------------------------------------------------------- model
+$(ECO_SRC)/inputs.sum: FORCE
+	$(call content_sum,$(ECO_SOURCES) $(ECO_PATCHES),)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	cp -r $(ECO_COPIED) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+
+$(ECO)/synth/inputs.sum: $(ECO_SRC)/patched FORCE
+	$(call content_sum,$(ECO_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SS_LIBS))
+
+# The patched RTL synthesized on its own: sign-off proves the ECO's layout equal to it
+$(ECO)/synth/srn.v: $(ECO)/synth/inputs.sum
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_INCLUDE=$(ECO_SRC)/rtl SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH_CMD) > $(@D)/synth.log 2>&1
+
+# The ECO itself: a script on the base's routed and filled database, not a run of the flow
+$(ECO)/final/inputs.sum: $(BUILD)/final/srn.odb FORCE
+	$(call content_sum,flow/eco_revision_b.tcl $(FLOW_COMMON) $(BUILD)/final/srn.odb,$(THREADS))
+
+$(ECO)/final/srn.odb: $(ECO)/final/inputs.sum
+	STAGE=final BUILD=$(ECO) INPUT=$(BUILD)/final/srn.odb $(PNR_CMD) -log $(ECO)/final/run.log flow/eco_revision_b.tcl > /dev/null
+
+$(ECO)/final/srn.def $(ECO)/final/drc.rpt $(ECO)/final/scan_chains.txt: $(ECO)/final/srn.odb
+
+$(ECO)/final/gds.sum: $(ECO)/final/srn.odb FORCE
+	$(call content_sum,$(ECO)/final/srn.def flow/stream.py,)
+
+$(ECO)/final/srn.gds: $(ECO)/final/gds.sum
+	$(STREAM_CMD) -rd input_def=$(ECO)/final/srn.def -rd output_gds=$@ -r flow/stream.py > $(ECO)/final/stream.log 2>&1
+
+.PHONY: eco-src eco-synth eco
+eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO)/synth/srn.v
+eco: $(ECO)/final/srn.gds $(ECO)/synth/srn.v
 
 # ---------------------------------------------------------------- housekeeping
 

@@ -24,11 +24,32 @@ mutants:
 early: $(BUILD)/place/srn.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/srn.def --out $(SIGNOFF_OUT)/early
 
-# The layout rebuilt to GDS, every sign-off check on it, then the project's
-# own checks on the same layout; the target fails when any of them fails
-signoff: final
+# Both revisions rebuilt to GDS, the base and then the ECO on it, every sign-off check on each, then the
+# project's own checks on the same layouts; the target fails when any of them fails
+SIGNOFF_ECO_CONFIG := signoff/srn_eco.toml
+
+# One whole sign-off at a time, since each holds most of the machine's memory
+signoff: final eco
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco checks-base checks-eco
+signoff-base:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record --out $(SIGNOFF_OUT)/srn || status=1; \
+	$(MAKE) checks-base || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record --out $(SIGNOFF_OUT)/srn_eco || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	exit $$status
+
+checks-base: final
+	status=0; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) xcheck || status=1; \
@@ -37,10 +58,52 @@ signoff: final
 	$(MAKE) scan-shift EQ_LAYOUT=$(BUILD)/final/srn.odb || status=1; \
 	exit $$status
 
+checks-eco: eco
+	status=0; \
+	$(MAKE) eco-frozen || status=1; \
+	$(MAKE) eco-route-check || status=1; \
+	$(MAKE) eco-xcheck || status=1; \
+	$(MAKE) eco-bench-sizes || status=1; \
+	$(MAKE) eco-netlist-checks || status=1; \
+	exit $$status
+
+# Revision B: macros and grid against the base, route check, the patched RTL's own simulations, then
+# equivalence with the patched RTL and the scan shift through the longer chains
+ECO_NETCHECK := $(ECO)/netcheck
+ECO_NETLIST_ARGS = NETCHECK=$(ECO_NETCHECK) EQ_LAYOUT=$(ECO)/final/srn.odb EQ_RTL="$(ECO_RTL)" \
+    EQ_INCLUDE=$(ECO_SRC)/rtl EQ_SYNTH=$(ECO)/synth/srn.v EQ_HINTS=$(ECO)/synth/stages \
+    SCAN_STITCH_REPORT=$(ECO)/final/scan_chains.txt
+
+.PHONY: eco-frozen eco-route-check eco-xcheck eco-bench-sizes eco-netlist-checks eco-ci
+eco-frozen: $(ECO)/final/srn.odb
+	scripts/check_eco_frozen --start $(BUILD)/final/srn.def --final $(ECO)/final/srn.def
+
+eco-route-check: $(ECO)/final/srn.odb
+	$(MAKE) route-check ROUTE_CHECK_INPUT=$(ECO)/final/srn.odb ROUTE_CHECK_DRC=$(ECO)/final/drc.rpt \
+	    ROUTE_CHECK_BUILD=$(ECO)
+
+eco-xcheck: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(CURDIR)/scripts/reset_xcheck $(XCHECK_ARGS)
+
+eco-bench-sizes: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(CURDIR)/scripts/bench_sizes
+
+eco-netlist-checks: $(ECO)/final/srn.odb $(ECO)/synth/srn.v
+	status=0; \
+	$(MAKE) equivalence $(ECO_NETLIST_ARGS) || status=1; \
+	$(MAKE) scan-shift $(ECO_NETLIST_ARGS) || status=1; \
+	exit $$status
+
 # What continuous integration runs on every landing
-# CI proves and shifts the routed netlist, the flow's last
+# CI proves and shifts the routed netlist, the flow's last, then makes revision B on it by the ECO
 ci: tools-present mutants xcheck place early final route-check
 	$(MAKE) equivalence scan-shift EQ_LAYOUT=$(BUILD)/final/srn.odb
+	$(MAKE) eco-ci
+
+eco-ci: $(ECO)/final/srn.odb $(ECO_SRC)/patched
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+	$(MAKE) eco-frozen eco-route-check
+	$(MAKE) eco-netlist-checks
 
 # Four-state reset simulation from an unknown state (review finding 7)
 .PHONY: xcheck
@@ -51,13 +114,14 @@ xcheck:
 # needs the table primitives of the INVBUF file, and the kit models the clock
 # gates of the other thresholds by the regular one.
 SCAN_SHIFT_ARGS ?=
+SCAN_STITCH_REPORT ?= $(BUILD)/stitch/scan_chains.txt
 SCAN_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
     $(PLATFORM_DIR)/verilog/stdcell/empty.v macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v
 
 .PHONY: scan-shift
-scan-shift: $(EQ_NETLIST) $(BUILD)/stitch/srn.odb
+scan-shift: $(EQ_NETLIST) $(SCAN_STITCH_REPORT)
 	scripts/scan_shift --netlist $(EQ_NETLIST) --top $(TOP) $(addprefix --liberty ,$(SS_LIBS)) \
 	    $(addprefix --library ,$(SCAN_CELL_MODELS)) --alias _L=_R --alias _SL=_R \
-	    --stitch-report $(BUILD)/stitch/scan_chains.txt \
-	    --threads 4 --out build/netcheck/scan $(SCAN_SHIFT_ARGS)
+	    --stitch-report $(SCAN_STITCH_REPORT) \
+	    --threads 4 --out $(NETCHECK)/scan $(SCAN_SHIFT_ARGS)
