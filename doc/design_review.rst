@@ -12,8 +12,7 @@ run that covers the fix.
 ``fill``, ``translate``, ``config``, ``sweep`` and ``random`` with seeds 1
 and 2), and ``make sim RUN=<name>`` runs one of them in the simulator. The
 ``review`` run prints ``REVIEW <n> PASS`` for each finding it covers, and
-the ``cases`` run prints ``CASE <n> PASS``. Items marked "not yet
-recorded" are checks whose result is not yet in runs/.
+the ``cases`` run prints ``CASE <n> PASS``.
 
 Plan review
 -----------

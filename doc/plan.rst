@@ -457,6 +457,28 @@ interface                  budget (ps)     left (ps)
 The retire and squash predecode is the only logic between pin and register,
 and it has the 402 ps left by its budget.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is timed at FF with the specification's 8 ps uncertainty, and the block
+keeps 6 ps beyond that, because timing at the next level up reads hold
+inside a block 4 to 6 ps worse than the block alone. The clock ECO repairs
+hold to 8 ps on its own extraction, which leaves 2 ps for the difference
+from sign-off's (run full5 read +7.8 ps at FF where the ECO aimed at 8).
+Before routing, hold repair aims at 16 ps on the stage's estimate. The
+routed tree moves the macros' and registers' arrivals by 20 to 25 ps from
+the tree stage's estimate, so a smaller margin there only moves the
+buffers to later stages. At 8 ps the routed layout held 416 fewer of its
+9,877 hold buffers but lost 15 ps of setup, and the clock ECO left a spread
+of 31.8 ps against its 24 ps window (runs/hold_census.rst).
+
+Most hold buffers protect input-port registers (5,326), whose min input
+delay of 0 counts from the earliest register arrival at FF while they are
+clocked 20 to 35 ps later, then scan-in pins between neighbours on
+different leaves (2,773) and macro inputs (1,372), which need 50 ps. Each
+class would shrink only if its clock moved, which the clocking above does
+not do.
+
 Count-update loop
 ~~~~~~~~~~~~~~~~~
 

@@ -32,3 +32,6 @@ main_clock_eco,final,49.3,0,8.6,0,0,19800,8469bbf,clock ECO to a 24 ps window an
 full3_signoff,signoff,49.4,0,14.2,0,0,,5791bb8,make signoff from a clean checkout in 107 min: FAIL on electrical (scan enable tree slew 350 ps) and the timing audit's time-out; own checks PASS; runs/signoff_full3.rst
 main_slew_fix,final,49.4,0,8.6,0,0,,efe133f,clock ECO stage with slew repair (scan_en free): route check PASS incl. the new slew check; spread 23.8 ps; equivalence and scan shift PASS
 full5_signoff,signoff,43.2,0,7.8,0,0,,efe133f,whole sign-off: SIGNOFF PASS (28 passed); clock skew 21.5 ps; ir 2.03% VDD 2.28% VSS; power 275.1 mW; 86882 placed cells; runs/signoff_full5.rst
+hold_census,final,49.4,0,8.6,0,0,,efe133f,hold buffers by class and stage on the signed-off layout: 9877 (port registers 5326; scan-in 2773; macro inputs 1372; other 406); runs/hold_census.rst
+hold_margin8,final,33.9,0,8.2,0,0,,uncommitted,hold margin 8 ps before routing: 9461 hold buffers (-416); 86363 cells; clock ECO spread 31.8 ps against its 24 ps window; dropped; runs/hold_census.rst
+eco_dev,eco,31.8,0,24.7,0,0,,8030900,revision B ECO on the efe133f base: 70 instances added and 0 moved; result_limit slack at SS +31.8 ps at worst; equivalence with the patched RTL and scan shift PASS; frozen and goals PASS (eco_instances 70)
