@@ -10,27 +10,48 @@ path between its neighbours. The behaviour at the pins is in
 the Harriero-SRN interface specification, and the outline and floorplan
 are in the Harriero-SRN design plan, section Floorplan.
 
+Revisions
+---------
+
+Two revisions are delivered. The base is first silicon. Revision B, the
+next stepping, is the base's routed database with one change made by ECO:
+for expand-down data segments with D/B clear, every port's limit check
+takes 64 KiB as the upper bound instead of 4 GiB (Harriero-SRN interface
+specification, section Translation). The pins, their order and shapes, the
+outline, the macros, the clock tree and the power grid are the same in both,
+so a floorplan or a top-level route made for one serves the other. Revision
+B adds 70 instances and moves none: per port an inverter and an AO22 that
+select D/B from the two attribute banks, one scan flop ``check_db`` on the
+clock leaf of the port's check registers, five AND4 gates, a NOR3 and an
+AO31 that ORs the new term into ``result_limit``. Each ``check_db`` sits
+right after ``check_above_4g`` in that register's scan chain, so four chains
+are longer in revision B (see Scan).
+
 Views
 -----
 
-The Makefile builds the views that chip integration needs.
+The Makefile builds the views that chip integration needs, one revision at
+a time: ``make views`` for the base and ``make views REVISION=b`` for
+revision B (``make views-all`` builds both). Each set lands in
+build/views/base/ or build/views/b/.
 
-===========  ===========================================================  ================
-view         contents                                                     target
-===========  ===========================================================  ================
-GDS          the routed block merged with the kit's cells and macros      ``make final``
-DEF          the routed block with fill                                   ``make final``
-LEF          abstract with outline, pins, supply pins and obstructions    ``make views``
-Liberty      timing model of the ports at the sign-off corners            ``make views``
-netlist      final Verilog netlist                                        ``make views``
-SPEF         parasitics extracted from the routed block                   ``make views``
-SDC          constraints of the ``func`` and ``shift`` modes              in constraints/
-===========  ===========================================================  ================
+===============  ========================================================  ====================
+view             contents                                                  file
+===============  ========================================================  ====================
+GDS              the routed block merged with the kit's cells              srn.gds
+LEF              abstract with outline, pins, supply pins, obstructions    srn.lef
+Liberty          timing model of the ports at SS, TT and FF                srn_SS.lib and others
+netlist          final Verilog netlist                                     srn.v
+SPEF             parasitics of the routed block at SS, TT and FF           srn_SS.spef and others
+SDC              the ``func`` and ``shift`` modes as signed off            sdc/
+===============  ========================================================  ====================
 
-``make final`` writes build/flow/final/srn.gds and srn.def, and ``make
-views`` writes the rest under build/, at the paths that the target gives.
-The base revision and the revision with the late change are both
-delivered, each with its views.
+Each corner's timing model is written in a session that loads that corner
+alone, from an SDC without the ports' driving cell (model_sdc/), because a
+session with several corners gives the fast model the slow clock-to-output,
+and a driving cell on the clock port would be counted into every arc. The
+routed databases are build/flow/final/srn.odb (base) and
+build/eco/final/srn.odb (revision B), each with its DEF beside it.
 
 Pins
 ----
@@ -62,6 +83,13 @@ the core's, the chip's clock tree delivers ``clk`` at the pin earlier by the
 block's insertion delay. The clock-tree stage reports that delay, and the
 Liberty view's clock arcs include it.
 
+The next level should time hold into and out of the block with the
+block's own views, one corner at a time. Inside the block, hold at FF keeps
+at least 6 ps beyond the 8 ps uncertainty of the specification (+7.8 ps in
+run full5), because flat timing at the next level reads hold inside a block
+4 to 6 ps worse than the block alone. The next level should assume no more
+hold slack than that at the block's registers.
+
 ``rst_n`` is active low and synchronous to ``clk``. It must be low for at
 least four cycles, and it has the 520 ps budget. The whole block resets
 together. The ready outputs are low during reset and for a few cycles
@@ -87,6 +115,19 @@ squash and restore, ``sq_``                520             520
 ``scan_out``
 =========================================  ==============  ===============
 
+Differences between the revisions
+---------------------------------
+
+The pins, their order and shapes, the outline, the supply pins and the
+feed points are the same in both revisions, and so is every port budget.
+The views differ only in small ways. Between the base's and revision B's
+Liberty views, no arc of a data port moves by more than 1.4 ps at SS and
+0.7 ps at FF, because the new cells sit beside the port checks and touch no
+path from or to a pin. The clock pin's minimum period grows by 17.6 ps at
+SS, since the limit-check path into ``result_limit`` now passes one more
+gate, and the block's cell area grows by 10.1 um2. Revision B adds 70
+instances and moves none (runs/eco_revision_b.rst).
+
 Scan
 ----
 
@@ -97,8 +138,12 @@ location after placement. The kit's scan flops have only a QN output, so
 each flop inverts the shifted data, and a chain's output is the input
 inverted once per flop in the chain. The pattern generator therefore needs
 each chain's length and order, which come from the scan-stitch stage of
-``make place``. At 192 entries the chains hold 666 or 667 flops, and the
-four chains of 667 invert.
+``make place`` for the base and from the ECO (build/eco/final/scan_chains.txt)
+for revision B. At 192 entries the base's chains hold 666 or 667 flops,
+and the four chains of 667 (3, 7, 11 and 15) invert. Revision B puts each
+port's ``check_db`` into the chain of that port's ``check_above_4g``, so
+chains 4 and 9 are one flop longer, chain 7 two and chain 8 three (667,
+669, 669 and 667 flops), and the odd chains are 3, 4, 9, 11 and 15.
 
 Rules for the sender
 --------------------

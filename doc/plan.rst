@@ -586,6 +586,17 @@ registers and an existing scan chain. The change is made as an ECO script
 on the frozen database, with its RTL change kept as a patch, so that the
 base revision still rebuilds from the same checkout.
 
+Revision B was made this way (runs/eco_revision_b.rst). Each port got ten
+cells: the bank select for D/B, the ``check_db`` flop, a 16-input AND of the
+inverted ``check_end[31:16]`` in five AND4 gates, a NOR3 for checked, type
+bit 2 and an end above 0xFFFF, and an AO31 that ORs the term into
+``result_limit``'s D input. Because the scan flops give only QN, every
+register output is taken inverted, which saves the inverters. The c+3 compare
+ends one gate before ``result_limit``, so the added OR is the only cost on
+the tight path, about 30 ps at SS, and it is an SLVT cell for that reason.
+The new cells took 70 instances and moved none, and hold on the changed
+paths needed no buffer.
+
 Interface rules
 ---------------
 
