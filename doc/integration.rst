@@ -179,6 +179,9 @@ in the core's grid up to them is outside the block's 3% and is the core's
 to budget.
 
 The grid is sized for 73 mW in the 30 macros (2.5 mW per 128x64 and
-1.5 mW per 64x64) and an estimated as much again in the logic. Sign-off's
+1.5 mW per 64x64) and an estimated as much again in the logic. The
+macros' power comes from the specification and their timing from a typical
+view derated by 10%, so the power, the drop and the slack of paths through
+the macros given here are estimates. Sign-off's
 ``power`` item reads 275.1 mW at TT on the workload, 246.7 mW of it in the
 macros (run full5, runs/signoff_full5.rst).

@@ -505,7 +505,11 @@ Macro read stage
 ~~~~~~~~~~~~~~~~
 
 The macros give data 218 ps after the clock. They have only a typical
-view, and we derate them by 10%, to 240 ps. That leaves 682 ps of the
+view, and we derate them by 10%, twice the cells' 5%, to 240 ps. Every
+slack on a path that starts or ends at a macro, and with it the block's
+setup slack at SS and hold slack at FF, is therefore an estimate, and so
+are the power and the static drop, which take the macros' power from the
+specification (2.5 and 1.5 mW each) on top of their Liberty power. That leaves 682 ps of the
 922 ps for the bank mux, the short wire from the macro pins into the channel
 and the register's setup. In c+1 the read address must meet the macro's
 50 ps setup. The address comes from the port's input register in the
