@@ -80,13 +80,14 @@ Clock and reset
 10 ns in the shift mode. The port budgets below count from the mean clock
 arrival at the block's registers. To balance the block's registers with
 the core's, the chip's clock tree delivers ``clk`` at the pin earlier by the
-block's insertion delay. The clock-tree stage reports that delay, and the
-Liberty view's clock arcs include it.
+block's insertion delay, the mean arrival at the registers: 283 ps at SS,
+212 ps at TT and 171 ps at FF in both revisions (run full6). The Liberty
+views' clock arcs include it.
 
 The next level should time hold into and out of the block with the
 block's own views, one corner at a time. Inside the block, hold at FF keeps
 at least 6 ps beyond the 8 ps uncertainty of the specification (+7.8 ps in
-run full5), because flat timing at the next level reads hold inside a block
+both revisions, run full6), because flat timing at the next level reads hold inside a block
 4 to 6 ps worse than the block alone. The next level should assume no more
 hold slack than that at the block's registers.
 
@@ -170,8 +171,9 @@ The block is one sign-off level, and the limit of 3% static drop on each
 rail (21 mV at TT, 0.7 V) applies to it by itself, from its own feed points
 to the cell rails. We design the block to 2.4% (16.8 mV). Sign-off's
 ``ir`` check on the routed block, at the workload's 275 mW, reads 2.03% on
-VDD and 2.28% on VSS, 16.0 mV at the worst point in run full5 (Harriero-SRN design plan,
-section Power grid).
+VDD and 2.28% on VSS, 16.0 mV at the worst point, in the base (run full6,
+Harriero-SRN design plan, section Power grid), and 2.03% and 2.29% in
+revision B.
 
 These figures take the nominal supply at every feed point. The core's grid
 above the block must deliver that supply at the feed points, so any drop
@@ -184,4 +186,4 @@ macros' power comes from the specification and their timing from a typical
 view derated by 10%, so the power, the drop and the slack of paths through
 the macros given here are estimates. Sign-off's
 ``power`` item reads 275.1 mW at TT on the workload, 246.7 mW of it in the
-macros (run full5, runs/signoff_full5.rst).
+macros, in both revisions (run full6, runs/signoff_full6.rst).

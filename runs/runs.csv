@@ -35,3 +35,5 @@ full5_signoff,signoff,43.2,0,7.8,0,0,,efe133f,whole sign-off: SIGNOFF PASS (28 p
 hold_census,final,49.4,0,8.6,0,0,,efe133f,hold buffers by class and stage on the signed-off layout: 9877 (port registers 5326; scan-in 2773; macro inputs 1372; other 406); runs/hold_census.rst
 hold_margin8,final,33.9,0,8.2,0,0,,uncommitted,hold margin 8 ps before routing: 9461 hold buffers (-416); 86363 cells; clock ECO spread 31.8 ps against its 24 ps window; dropped; runs/hold_census.rst
 eco_dev,eco,31.8,0,24.7,0,0,,8030900,revision B ECO on the efe133f base: 70 instances added and 0 moved; result_limit slack at SS +31.8 ps at worst; equivalence with the patched RTL and scan shift PASS; frozen and goals PASS (eco_instances 70)
+full6_signoff,signoff,43.2,0,7.8,0,0,,8030900,make signoff from a clean checkout (both revisions in 197 min): srn SIGNOFF PASS (28 passed); own checks PASS; layout equal to efe133f's; runs/signoff_full6.rst
+full6_signoff_eco,signoff,39.9,0,7.8,0,0,,8030900,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; own checks PASS incl. macros and grid against the base; runs/signoff_full6.rst

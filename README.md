@@ -12,48 +12,70 @@ ASAP7 at 1.05 GHz (952 ps), with 30 register-file macros.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run `full5` ended SIGNOFF
-PASS, 28 checks passed and none failed, on the layout that the flow of
-commit efe133f builds (RTL frozen at 15ed27f); signoff/pending is empty.
-The figures below are from that run unless the table says otherwise
-([runs/signoff_full5.rst](runs/signoff_full5.rst), runs/signoff.csv), and
-the layout picture comes from the same build. `make signoff` has run end to
-end from a clean checkout (run `full3`, commit 5791bb8, 107 minutes); that
-run failed on a slew and on a time-out, both fixed before full5
-([runs/signoff_full3.rst](runs/signoff_full3.rst)).
+Two revisions are delivered. The base is first silicon. Revision B, the
+next stepping, is the base's routed database with one functional change
+made by ECO: for expand-down data segments with D/B clear, every port's
+limit check takes 64 KiB as the upper bound instead of 4 GiB. Both come
+from one checkout: `make signoff` builds the base to GDS, makes revision B
+on it by the ECO script, and signs off each.
 
-| target | specification | measured | run |
+Both revisions are **signed off**. One `make signoff` from a clean clone of
+commit 8030900 (run `full6`, 197 minutes) ended SIGNOFF PASS on `srn` (28
+checks) and on `srn_eco` (29 checks, the frozen check included), and every
+project check passed on both; signoff/pending is empty. The table gives that
+run's figures ([runs/signoff_full6.rst](runs/signoff_full6.rst),
+runs/signoff.csv). The layouts are the same, byte for byte, as those of the
+working build of commit efe133f (run full5), so the layout picture shows
+this run's base. Release 1.0 is not cut yet: the release runs of both
+configurations, which compare every figure with this record, have not been
+run.
+
+| target | specification | base | revision B |
 |---|---|---|---|
-| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +43.2 ps at SS, +143.0 at TT, +196.9 at FF; TNS 0 | full5 |
-| hold | 8 ps uncertainty, SS and FF | hold slack +35.8 ps at SS, +18.8 at TT, +7.8 at FF | full5 |
-| shift mode | 10 ns, scan_en held 1 | setup slack +9.00 ns, hold +7.8 ps | full5 |
-| port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | full5 |
-| sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 | full5, bench `workload` |
-| translation latency | at most 5 cycles | 5 | full5, bench `workload` |
-| size | about 80,000 placed instances, 30 macros | 86,882 placed cells in the routed layout (fill and taps left out), 81,489 instances after placement, 30 macros; 67,642 synthesized cells | full5; full3; runs/entries.rst |
-| outline | about 5:1 from 56% | die 392.742 x 81.0 um (31,812 um2, 4.85:1), core 390.582 x 78.84 um, fixed at RTL freeze | full5 |
-| routing layers | signals on M1 to M7 | M2 to M7 used (routing) | full5 |
-| SLVT share | at most 28% of cells | 8.1% of 81,489 cells after placement | check_floorplan in full3 |
-| static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (16.0 mV) | full5 |
-| clock skew at the flops | at most 30 ps | 21.5 ps (sign-off's clock_skew_ns); 23.8 ps by the project's own measure at SS | full5; runs/clock_eco.rst |
-| port registers | within 5% of the period of the mean arrival | within 11.4 ps of the mean (limit 47.6 ps) | full5 |
-| DRC, LVS | no class beyond a stock block's; no error | DRC clean (0 beyond the stock markers); LVS clean | full5 |
-| coverage | 90% of lines and branches | 100%, 100% | full5 |
-| mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | full5 |
-| power | (reported) | 275.1 mW at TT on the workload, 246.7 mW of it in the macros | full5 |
+| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +43.2 ps at SS (estimate), +143.0 at TT, +196.9 at FF; TNS 0 | setup slack +39.9 ps at SS (estimate), +141.8 at TT, +197.1 at FF; TNS 0; worst path now port 1's limit check |
+| hold | 8 ps uncertainty, SS and FF | hold slack +35.8 ps at SS, +18.8 at TT, +7.8 at FF (estimate) | hold slack +35.8 ps at SS, +18.8 at TT, +7.8 at FF (estimate) |
+| shift mode | 10 ns, scan_en held 1 | setup slack +9.00 ns, hold as above | setup slack +9.00 ns, hold as above |
+| port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | met in every mode and corner; the data-port arcs of the Liberty views within 1.4 ps of the base's |
+| sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 (bench `workload`) | 8.00, 2.00, 2.00, 7.00; 47 directed vectors of the new bound, each on every port of its kind |
+| translation latency | at most 5 cycles | 5 | 5 |
+| size | about 80,000 placed instances, 30 macros | 86,882 placed cells (fill and taps left out), 9,877 of them hold buffers; 67,642 synthesized cells; 30 macros | 86,952 placed cells (70 added, none moved); 67,229 synthesized cells from the patched RTL |
+| outline | locked: die at most 31,813 um2 | die 392.742 x 81.0 um (31,812 um2), core 390.582 x 78.84 um | the same (frozen check: ports, pins, pin order, outline unchanged) |
+| routing layers | signals on M1 to M7 | M2 to M7 used | M2 to M7 used |
+| SLVT share | at most 28% of cells | 8.1% of 81,489 cells after placement (floorplan check) | the same placement, 7 SLVT cells added |
+| static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (16.0 mV) (estimate) | VDD 2.03%, VSS 2.29% (16.0 mV) (estimate) |
+| clock skew at the flops | at most 30 ps | 21.5 ps | 21.5 ps; the tree unchanged but for the 7 new sinks |
+| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 11.4 ps of the mean | within 11.4 ps of the mean |
+| clock | slew at most 60 ps at TT | 30.1 ps; latency 283 ps at SS | 30.1 ps; latency 283 ps at SS |
+| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 40,975 stock markers; LVS clean | DRC 0 beyond the 40,992 stock markers; LVS clean; macros and grid unchanged (own check) |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% |
+| power | (reported) | 275.1 mW at TT on the workload, 246.7 mW in the macros (estimate) | 275.1 mW at TT on the workload, 246.7 mW in the macros (estimate) |
+| ECO | at most 200 instances added or moved; macros, pins, clock tree, grid frozen | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; worst limit-check path +39.9 ps at SS (port 1; the ECO's own extraction read +61.6 ps before the change and +31.8 after) |
 
-Each figure names its run, and runs/runs.csv gives the commit of every run.
+Figures marked as estimates rest on the register files' typical-only timing
+view (derated by 10%, twice the cells' 5%) and on the specification's 2.5
+and 1.5 mW per macro: setup at SS and hold at FF run through the macros,
+and power and drop take the macros' power from the specification.
 
 Closed: function and the bench's figures, timing in both modes at every
 corner, clock skew, equivalence of the synthesized and the routed netlist
 with the RTL, structure, crossings, placement, routing, DRC, LVS, power and
-static drop, and the project's own scan, reset, floorplan and route checks.
+static drop, and the project's own scan, reset, floorplan and route checks,
+for both revisions; for revision B also the frozen items, the ECO's
+instance count and the project's check of the macros and the grid against
+the base. The hold buffers are counted by class and stage
+([runs/hold_census.rst](runs/hold_census.rst)); a smaller repair margin
+was tried and dropped.
 
-Weaknesses that remain without a failing check: hold at FF is +7.8 ps, and
-timing at the next level up can read hold inside a block a few ps worse; the
-clock ECO's slew and hold repair added 1,236 buffers (runs/clock_eco.rst); the routed layout
-holds 86,882 placed cells against the estimate of about 80,000; sign-off's
-DRC deck ran on 72 of the die's 360 windows, as it draws them.
+Open: release 1.0 (the release runs of both configurations). Weaknesses
+that remain without a failing check: hold at FF is +7.8 ps, 6 ps beyond
+the 8 ps uncertainty being the block's own margin for the next level up;
+9,877 of the 86,882 placed cells are hold buffers, 5,326 of them at
+input-port registers, which is the main reason the block lies 9% over the
+estimate of about 80,000; sign-off's DRC deck ran on 72 of the die's 360
+windows, as it draws them; the rtl item rests 70 of 37,153 compare points
+of revision B (73 of 37,132 of the base) on random cycles rather than
+proof.
 
 ## Documents
 
@@ -75,9 +97,10 @@ DRC deck ran on 72 of the die's 360 windows, as it draws them.
 | model/ | the reference model that the testbench checks against |
 | tb/, tests/ | the testbench, its hand-written vectors, the reset, scan and size checks |
 | constraints/ | the SDC of the functional and the shift mode |
-| flow/ | one layout script per stage, in OpenROAD's commands |
+| flow/ | one layout script per stage, and the ECO script of revision B, in OpenROAD's commands |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
+| eco/ | revision B's RTL and bench patches and the design description of the patched copy |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
 
 ## Tools this project needs
@@ -102,8 +125,9 @@ Yosys, Verilator, KLayout, and the installed sign-off command `signoff`. Only
 | `make scan-shift` | a shift through every scan chain of the last netlist |
 | `make equivalence` | the last netlist of the flow proved equal to the RTL |
 | `make early` | sign-off's early checks on the placed database |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
-| `make signoff` | the layout to GDS, every sign-off check on it, then the project's own checks |
+| `make eco` | revision B: the patched copy of the sources, its synthesis, and the ECO on the base's final database |
+| `make views`, `make views REVISION=b` | the hand-off views of one revision in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
+| `make signoff` | both revisions to GDS, every sign-off check on each, then the project's own checks on each |
 | `make trial` | the entry state and rename map synthesized and placed alone at SS |
 
 `make ci` runs the tool check, the bench with coverage and the mutants, the
@@ -113,10 +137,14 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro,
 an unconnected supply, an unrouted net, a router violation, a pin over its
 slew or capacitance limit, or negative slack that signoff/pending does not
 list), the equivalence proof of the routed netlist and the scan shift
-through it. `.ci/run` installs what it needs and calls it; a run from a
-clean clone of commit 2da3d32 took 25 minutes on 15 cores, beside a
-sign-off run. `make signoff` runs outside CI; from a clean checkout it took
-107 minutes (run full3).
+through it. It then makes revision B by the ECO on that layout and runs
+revision B's bench, the macro and grid check against the base, the route
+check, the equivalence proof against the patched RTL and the scan shift.
+`.ci/run` installs what it needs and calls it; a run from a clean clone of
+commit df4276f took 32 minutes on 15 cores, beside a sign-off run.
+`make signoff` runs outside CI; from a clean checkout it took 197 minutes for both
+revisions (run full6): 8 minutes to build both to GDS, then one whole
+sign-off at a time.
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
