@@ -27,6 +27,10 @@ AO31 that ORs the new term into ``result_limit``. Each ``check_db`` sits
 right after ``check_above_4g`` in that register's scan chain, so four chains
 are longer in revision B (see Scan).
 
+Release 1.0 is commit 117fbbf: sign-off's release runs passed on both
+revisions from a clean clone of it (run rel10), and ``make views-all`` on
+that commit builds the views described below for each.
+
 Views
 -----
 

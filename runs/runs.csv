@@ -37,3 +37,5 @@ hold_margin8,final,33.9,0,8.2,0,0,,uncommitted,hold margin 8 ps before routing: 
 eco_dev,eco,31.8,0,24.7,0,0,,8030900,revision B ECO on the efe133f base: 70 instances added and 0 moved; result_limit slack at SS +31.8 ps at worst; equivalence with the patched RTL and scan shift PASS; frozen and goals PASS (eco_instances 70)
 full6_signoff,signoff,43.2,0,7.8,0,0,,8030900,make signoff from a clean checkout (both revisions in 197 min): srn SIGNOFF PASS (28 passed); own checks PASS; layout equal to efe133f's; runs/signoff_full6.rst
 full6_signoff_eco,signoff,39.9,0,7.8,0,0,,8030900,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; own checks PASS incl. macros and grid against the base; runs/signoff_full6.rst
+rel10_release,signoff,43.2,0,7.8,0,0,,117fbbf,release 1.0: signoff --release on srn from a clean clone (100 min): SIGNOFF PASS (29 passed incl. record); every figure equal to full6's; runs/release_1_0.rst
+rel10_release_eco,signoff,39.9,0,7.8,0,0,,117fbbf,release 1.0: signoff --release on srn_eco from the same clone (93 min): SIGNOFF PASS (30 passed incl. frozen and record); eco_instances 70; runs/release_1_0.rst

@@ -19,16 +19,20 @@ limit check takes 64 KiB as the upper bound instead of 4 GiB. Both come
 from one checkout: `make signoff` builds the base to GDS, makes revision B
 on it by the ECO script, and signs off each.
 
-Both revisions are **signed off**. One `make signoff` from a clean clone of
-commit 8030900 (run `full6`, 197 minutes) ended SIGNOFF PASS on `srn` (28
-checks) and on `srn_eco` (29 checks, the frozen check included), and every
-project check passed on both; signoff/pending is empty. The table gives that
-run's figures ([runs/signoff_full6.rst](runs/signoff_full6.rst),
-runs/signoff.csv). The layouts are the same, byte for byte, as those of the
-working build of commit efe133f (run full5), so the layout picture shows
-this run's base. Release 1.0 is not cut yet: the release runs of both
-configurations, which compare every figure with this record, have not been
-run.
+Both revisions are **signed off**, and **release 1.0 is commit 117fbbf**.
+One `make signoff` from a clean clone of commit 8030900 (run `full6`, 197
+minutes) ended SIGNOFF PASS on `srn` (28 checks) and on `srn_eco` (29
+checks, the frozen check included), and every project check passed on
+both; signoff/pending is empty. Commit 117fbbf adds to 8030900 only
+documents, run records and the hold census script. In a clean clone of
+117fbbf, sign-off's release runs (run `rel10`,
+[runs/release_1_0.rst](runs/release_1_0.rst)) passed on both
+configurations with nothing open, and each figure equalled the record of
+full6. The table gives full6's figures
+([runs/signoff_full6.rst](runs/signoff_full6.rst), runs/signoff.csv,
+commit 8030900), which are therefore also those of release 1.0. The
+layouts are the same, byte for byte, as those of the working build of
+commit efe133f (run full5), so the layout picture shows this run's base.
 
 | target | specification | base | revision B |
 |---|---|---|---|
@@ -67,8 +71,11 @@ the base. The hold buffers are counted by class and stage
 ([runs/hold_census.rst](runs/hold_census.rst)); a smaller repair margin
 was tried and dropped.
 
-Open: release 1.0 (the release runs of both configurations). Weaknesses
-that remain without a failing check: hold at FF is +7.8 ps, 6 ps beyond
+Closed as well: release 1.0, the release runs of both configurations on
+commit 117fbbf (run rel10), and the hand-off views of both revisions,
+built by `make views-all` from that clone's layouts.
+
+Open: no check. Weaknesses that remain without a failing check: hold at FF is +7.8 ps, 6 ps beyond
 the 8 ps uncertainty being the block's own margin for the next level up;
 9,877 of the 86,882 placed cells are hold buffers, 5,326 of them at
 input-port registers, which is the main reason the block lies 9% over the
@@ -141,10 +148,11 @@ through it. It then makes revision B by the ECO on that layout and runs
 revision B's bench, the macro and grid check against the base, the route
 check, the equivalence proof against the patched RTL and the scan shift.
 `.ci/run` installs what it needs and calls it; a run from a clean clone of
-commit df4276f took 32 minutes on 15 cores, beside a sign-off run.
+commit 117fbbf took 39 minutes on 15 cores, beside a sign-off run.
 `make signoff` runs outside CI; from a clean checkout it took 197 minutes for both
 revisions (run full6): 8 minutes to build both to GDS, then one whole
-sign-off at a time.
+sign-off at a time. The release runs (`signoff run CONFIG --release`) are
+whole runs too: 100 and 93 minutes at four jobs (run rel10).
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
