@@ -9,9 +9,10 @@ SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* DFFASRHQN*_ASAP7*
 SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
 
-# Place and route, on OpenROAD's commands
+# Place and route, on OpenROAD's commands; the hooks hold what the layout tool does in its own way
 PNR := laypnr
 PNR_CMD = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/layout_hooks.tcl
 
 # Pictures and DEF reading, where the router's database is passed on as DEF
 VIEW := openroad
@@ -21,7 +22,7 @@ VIEW_CMD = QT_QPA_PLATFORM=offscreen $(VIEW) -exit -no_splash -threads $(THREADS
 SIM := poppy
 EQ := eqcheck
 
-export THREADS SYNTH_EFFORT SYNTH_DONT_USE
+export THREADS SYNTH_EFFORT SYNTH_DONT_USE PNR_HOOKS
 
 # Simulator command lines
 -include tools/sim.mk
