@@ -5,8 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan is on for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan is on for the whole mode, held at the scan flops' enables. The kit's clock gate passes only a falling edge
+# on its SE-conditioned arc, so a constant on its SE pin would leave every gated register without a rising clock in
+# a standard timer; its SE stays on the switching scan_en net.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] srn_ports.sdc]
 
