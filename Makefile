@@ -80,7 +80,7 @@ synth: $(BUILD)/synth/srn.v $(BUILD)/synth/vt_share.txt
 
 # ---------------------------------------------------------------- layout
 
-FLOW_COMMON := flow/config.tcl $(SDC_FILES)
+FLOW_COMMON := flow/config.tcl $(SDC_FILES) $(PNR_HOOKS)
 export FUNC_SDC SHIFT_SDC
 
 # $(call stage,NAME,SCRIPT,PREVIOUS[,MORE]): NAME/srn.odb from PREVIOUS by SCRIPT, which also sources MORE
@@ -99,10 +99,10 @@ $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/pdn/srn.odb))
 $(eval $(call stage,global,flow/place_global.tcl,$(BUILD)/scan/srn.odb))
 $(eval $(call stage,stitch,flow/scan_stitch.tcl,$(BUILD)/global/srn.odb))
 $(eval $(call stage,place,flow/place_detail.tcl,$(BUILD)/stitch/srn.odb))
-$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/srn.odb))
-$(eval $(call stage,groute,flow/route_global.tcl,$(BUILD)/cts/srn.odb))
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/place/srn.odb,flow/scan_order.tcl))
+$(eval $(call stage,groute,flow/route_global.tcl,$(BUILD)/cts/srn.odb,flow/clock_report.tcl flow/clock_balance.tcl flow/port_delay.tcl))
 $(eval $(call stage,droute,flow/route_detail.tcl,$(BUILD)/groute/srn.odb))
-$(eval $(call stage,clock_eco,flow/clock_eco.tcl,$(BUILD)/droute/srn.odb,flow/clock_report.tcl))
+$(eval $(call stage,clock_eco,flow/clock_eco.tcl,$(BUILD)/droute/srn.odb,flow/clock_report.tcl flow/clock_balance.tcl))
 $(eval $(call stage,final,flow/finish.tcl,$(BUILD)/clock_eco/srn.odb,flow/clock_report.tcl))
 
 $(BUILD)/final/gds.sum: $(BUILD)/final/srn.odb FORCE

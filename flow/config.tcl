@@ -2,6 +2,7 @@
 
 # Run
 set build $::env(BUILD)
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 set stage_name [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "check"}]
 set reports $build/$stage_name
 file mkdir $reports
@@ -251,10 +252,28 @@ set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set macro_feed_levels 4
 # Slew at SS that keeps the macros' clock pins under sign-off's 60 ps at TT
 set macro_clock_slew 70
-# Hold repair aims 16 ps past zero. Extraction read the scan-in hold of the count registers 7 ps worse than the
-# global-route estimate (+10.6 to +3.9 ps at FF), and timing at the next level up reads hold inside a block a few
-# ps worse again.
-set hold_margin 16
+# Hold repair at global route aims at the clock ECO's margin. On the same layout the global-route estimate of
+# hold slack at FF read 0.2 ps below extraction at the median and at most 4.8 ps above it at the 99th
+# percentile, so the few ends that it leaves short are mended in the clock ECO, where padding them anew costs
+# fewer cells than a margin that covers the tail at every end. The tree stage repairs no hold.
+set groute_hold_margin 8
+
+# Delay cells, for hold repair alone. An input with more loads than port_delay_most_loads gets a driver behind
+# its delay cell.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_delay_driver BUFx4_ASAP7_75t_R
+set port_delay_most_loads 4
+
+# Clock balancing at global route and in the clock ECO: the window for the registers' clock arrivals at SS,
+# late derate included (ps; in run full2 sign-off's skew figure read 37.0 ps where this measure read 40.3), the
+# rounds of each stage, the delay buffers tried in turn in front of an early head, and how far from a late
+# head a new feed's driver may lie (um)
+set clock_window 24.0
+set groute_clock_rounds 3
+set clock_eco_rounds 3
+set clock_delay_buffers {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set clock_feed_reach 40.0
 
 # Routing
 set signal_layers M2-M7
@@ -267,6 +286,8 @@ set m6_routing_adjustment 0.40
 set route_setup_margin 40
 set router_time_limit 1200
 set router_passes 2
+# Buffer that takes over a macro pin which the router could not reach cleanly from its bus
+set macro_pin_buffer BUFx2_ASAP7_75t_R
 
 # Fill after routing: plain fillers only, since decaps bring M1 shapes that can break spacing to routed wires
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

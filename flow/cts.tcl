@@ -1,4 +1,4 @@
-# Clock tree: registers first, then one leaf buffer per macro at the mean arrival; setup and hold repair
+# Clock tree: registers first, then one leaf buffer per macro at the mean arrival; scan order and setup repair
 source [file join [file dirname [info script]] config.tcl]
 
 load_corners
@@ -139,13 +139,17 @@ set_dont_touch [get_cells [lmap entry $macro_buffers { [lindex $entry 1] getName
 detailed_placement
 connect_supplies
 
-# Port budgets now count from the tree's mean arrival.
+# Scan chains in clock-leaf order
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains $reports/scan_order.txt
+
+# Port budgets now count from the tree's mean arrival. Setup only: the tree's estimate of the clock wires is too
+# far from extraction to repair hold on, which the global-route stage does instead.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placement_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -4,9 +4,11 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 load_corners
 set block [ord::get_db_block]
 
-# Hold repair names its buffers hold<n>, with one count that keeps rising through the stages. Setup repair
-# uses rebuffer, split or remap, the port buffers input and output, and the clock ECO clock_eco_delay.
-set hold_pattern {^hold\d+$}
+# Hold repair names its buffers and delay cells hold<n>, with one count that keeps rising through the stages, and
+# the tree stage names the delay cell behind each input port port_delay_<port>. Setup repair uses rebuffer,
+# split or remap, the port buffers input and output, and the clock ECO clock_eco_delay.
+set hold_pattern {^(hold\d+|port_delay_\S+)$}
+set hold_masters {BUF* HB*}
 set stages {place cts groute droute clock_eco}
 
 # Instance names of each stage, from the DEF written beside its database. The layout tool holds one database
@@ -38,7 +40,7 @@ foreach stage [concat $stages final] {
     }
     if {$previous ne ""} {
         dict for {name master} $names {
-            if {[dict exists $previous $name] || ![string match BUF* $master]} continue
+            if {[dict exists $previous $name] || !([string match BUF* $master] || [string match HB* $master])} continue
             regexp {^[A-Za-z_]*[A-Za-z]} $name prefix
             dict incr added_by_prefix "$stage $prefix"
         }
@@ -52,7 +54,11 @@ set hold_buffers {}
 set not_buffer 0
 foreach inst [$block getInsts] {
     if {![regexp $hold_pattern [$inst getName]]} continue
-    if {![string match BUF* [[$inst getMaster] getName]]} { incr not_buffer; continue }
+    set master [[$inst getMaster] getName]
+    if {![llength [lmap pattern $hold_masters { expr {[string match $pattern $master] ? 1 : [continue]} }]]} {
+        incr not_buffer
+        continue
+    }
     set added final
     foreach stage $stages {
         if {[dict exists $instances($stage) [$inst getName]]} { set added $stage; break }
