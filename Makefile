@@ -164,21 +164,30 @@ layout-image: doc/layout.png
 # ---------------------------------------------------------------- views
 
 # Hand-off views of one revision's final layout: make views (the base) or make views REVISION=b. Each corner's
-# timing model comes from a session of its own, on an SDC without the ports' driving cell; the mode SDCs are
-# handed over as the constraints hold them.
+# timing model comes from a session of its own, on an SDC without the ports' driving cell. Each mode's SDC is
+# written as the timer resolved it on the layout and its corners' SPEF, then read by a fresh timing session on
+# the views' netlist, which must report nothing.
 REVISION ?= base
 VIEWS := build/views/$(REVISION)
 VIEWS_LAYOUT := $(if $(filter b,$(REVISION)),$(ECO)/final,$(if $(filter base,$(REVISION)),$(BUILD)/final,$(error REVISION is base or b)))
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+SDC_READ_CMD := sta -no_splash -exit
 
 $(VIEWS)/model_sdc/srn_func.sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	cp $(FUNC_SDC) $@
 	grep -v set_driving_cell constraints/srn_ports.sdc > $(@D)/srn_ports.sdc
 
-$(VIEWS)/sdc/srn_func.sdc: $(SDC_FILES)
+$(VIEWS)/sdc/srn_%.sdc: $(VIEWS_LAYOUT)/srn.odb $(SDC_FILES) flow/views.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srn_$(corner).lib)
 	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)
+	STAGE=views VIEW=sdc MODE=$* VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< $(PNR_CMD) -log $(@D)/$*.log flow/views.tcl > /dev/null
+
+$(VIEWS)/sdc/read_%.log: $(VIEWS)/sdc/srn_%.sdc $(VIEWS)/srn.lef scripts/check_view_sdc.tcl
+	NETLIST=$(VIEWS)/srn.v SDC=$< $(SDC_READ_CMD) scripts/check_view_sdc.tcl > $@.new 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $@.new | head -20; exit 1; }
+	mv $@.new $@
+	grep '^PASS' $@
 
 $(VIEWS)/srn_%.lib: $(VIEWS_LAYOUT)/srn.odb $(VIEWS)/model_sdc/srn_func.sdc flow/views.tcl
 	STAGE=views VIEW=corner CORNER=$* VIEWS=$(VIEWS) BUILD=$(BUILD) INPUT=$< FUNC_SDC=$(VIEWS)/model_sdc/srn_func.sdc \
@@ -193,7 +202,8 @@ $(VIEWS)/srn.gds: $(VIEWS_LAYOUT)/srn.gds
 	cp $< $@
 
 .PHONY: views views-all
-views: $(VIEWS)/srn.gds $(VIEWS)/srn.lef $(VIEWS)/sdc/srn_func.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srn_$(corner).lib)
+views: $(VIEWS)/srn.gds $(VIEWS)/srn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srn_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/srn_$(mode).sdc $(VIEWS)/sdc/read_$(mode).log)
 	@echo "views of revision $(REVISION) from $(VIEWS_LAYOUT) in $(VIEWS):"; ls $(VIEWS)
 
 views-all:

@@ -47,7 +47,8 @@ LEF              abstract with outline, pins, supply pins, obstructions    srn.l
 Liberty          timing model of the ports at SS, TT and FF                srn_SS.lib and others
 netlist          final Verilog netlist                                     srn.v
 SPEF             parasitics of the routed block at SS, TT and FF           srn_SS.spef and others
-SDC              the ``func`` and ``shift`` modes as signed off            sdc/
+SDC, functional  the ``func`` mode as resolved on the final layout         sdc/srn_func.sdc
+SDC, shift       the ``shift`` mode as resolved on the final layout        sdc/srn_shift.sdc
 ===============  ========================================================  ====================
 
 Each corner's timing model is written in a session that loads that corner
@@ -56,6 +57,25 @@ session with several corners gives the fast model the slow clock-to-output,
 and a driving cell on the clock port would be counted into every arc. The
 routed databases are build/flow/final/srn.odb (base) and
 build/eco/final/srn.odb (revision B), each with its DEF beside it.
+
+The constraints in constraints/ count the port budgets from the mean clock
+arrival at the registers, and they find that arrival in the layout with
+procedures that come with the sign-off command. The next level has no such
+procedures, so it uses sdc/srn_func.sdc for the functional mode and
+sdc/srn_shift.sdc for the shift mode. Each is written by the timer after it
+has read the final layout, the SPEF of all three corners and the mode's
+constraints. Every budget then names its reference as a plain
+``-reference_pin``, the clock pin of the register nearest the mean arrival
+at SS, TT and FF together. The files keep the clock, the case analysis of the
+scan enable, the derates, the ports' driving cell and load and the budgets,
+with the comments of the constraints above them. They source nothing and
+call no procedure, so they read without any file or command from outside
+a standard timer. ``make views`` reads each of them once more in a fresh
+OpenSTA session on srn.v with the SS Liberty, and fails on any warning or
+error from ``read_sdc``, on a name that matches nothing and on any finding
+of ``check_setup``. Views built from release 1.0 hold copies of the
+constraints in sdc/ instead, and those need the sign-off command's
+procedures.
 
 Pins
 ----

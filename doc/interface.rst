@@ -106,8 +106,9 @@ port               dir   width     meaning
 ``tp_entry``       in    7 x EW    the entry that rename returned for the op
 ``tp_flat``        in    7         the flat-mode bit that rename returned for the op
 ``tp_mode64``      in    7         the op runs in 64-bit mode
-``tp_offset``      in    7 x 64    effective offset (zero-extended by the address
-                                   generator for 16 and 32-bit address sizes)
+``tp_offset``      in    7 x 64    effective offset, cut to the address size except in
+                                   64-bit mode with ``tp_flat`` clear, which uses all 64
+                                   bits (section Translation)
 ``tp_size``        in    7 x 2     access size: 0 = 1, 1 = 2, 2 = 4, 3 = 8 bytes
 ``tp_asize``       in    7 x 2     address size: 0 = 16, 1 = 32, 2 = 64 bits (3 is
                                    never sent)
