@@ -155,6 +155,12 @@ func   952 ps    held 0        normal operation
 shift  10 ns     held 1        scan shift at 100 MHz
 =====  ========  ============  ======================
 
+The shift constraints hold ``scan_en`` at 1 on the scan flops' SE pins, not
+at the port. The kit's clock gate passes only a falling edge on its arc
+that is conditioned on SE, so a constant on the gates' SE pins would leave
+every gated register without a rising clock in a standard timer, and the
+shift view handed to the next level would time nothing behind a gate.
+
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
 with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Power and IR drop are
 taken at TT.
@@ -178,14 +184,17 @@ A leaf behind a clock gate would clock the macro only in the cycles in
 which that gate is enabled (design review, section Later findings).
 
 The tree builder balances each clock gate at its clock pin, and its estimates
-do not rank the branches as extraction does, so once routed the registers'
-arrivals spread about 50 ps. A clock ECO on the routed database (stage
-``clock_eco``) groups the registers by the clock gate or leaf buffer in front
-of them and brings every group into a 24 ps window at SS: late groups take a
-feed from a nearby tree net, early ones get a delay buffer, each edit is
-judged on the timer's estimate, and three rounds run on fresh extractions.
-Hold is then repaired to 8 ps, since the edits move registers of
-neighbouring scan cells apart (runs/clock_eco.rst).
+do not rank the branches as the routes do, so the registers' arrivals spread
+about 40 ps once the nets are routed. We therefore balance the tree again on
+the global-route estimate, before any hold repair. The registers are grouped
+by the clock gate or leaf buffer in front of them, and every group is brought
+into a 24 ps window at SS: late groups take a feed from a nearby tree net,
+early ones get a delay buffer, each edit is judged on the timer's estimate,
+and up to three rounds run on fresh estimates. The same edits run once more
+as a clock ECO on the routed and extracted database (stage ``clock_eco``),
+where they now find little to do. Hold is repaired to 8 ps after that, since
+any edit moves registers of neighbouring scan cells apart
+(runs/clock_eco.rst, runs/hold_census.rst).
 
 ======================================  ===========================  ==========================  ==========================
 target                                  value                        route_192_final             full5
@@ -221,6 +230,19 @@ have only a QN output, and the data is inverted at each flop of a chain.
 The chains are stitched by location after the first global placement. The
 placed block at 192 entries has 10,660 scan flops in twelve chains of 666
 and four of 667 (runs/scan_shift.rst).
+
+Once the clock tree is built, each chain is put in clock-leaf order, so that
+neighbours share a leaf and a scan-in hold check sees no skew. A chain keeps
+the flops that the stitch gave it, and with them its length, its ports and
+their pins. Each leaf (the net on the flops' clock pins) is visited once. It
+goes where the stitched path passes nearest its centre, and its flops follow
+the path's direction there. Leaves are then moved and runs of them reversed
+while that saves scan wire plus a cost for skew: up to 5 ps of hold skew
+from the launch leaf to the capture leaf is free, and each further ps weighs
+as much as 1 um of wire. In the main build this took the crossings between
+leaves from 3,737 to 1,369, the least that the chains' flop sets allow
+(one for each leaf beyond the first in a chain), for 20% more scan wire
+(20.3 to 24.3 mm). The report is ``cts/scan_order.txt``.
 
 Floorplan
 ---------
@@ -462,22 +484,55 @@ Hold margin
 
 Hold is timed at FF with the specification's 8 ps uncertainty, and the block
 keeps 6 ps beyond that, because timing at the next level up reads hold
-inside a block 4 to 6 ps worse than the block alone. The clock ECO repairs
-hold to 8 ps on its own extraction, which leaves 2 ps for the difference
-from sign-off's (run full5 read +7.8 ps at FF where the ECO aimed at 8).
-Before routing, hold repair aims at 16 ps on the stage's estimate. The
-routed tree moves the macros' and registers' arrivals by 20 to 25 ps from
-the tree stage's estimate, so a smaller margin there only moves the
-buffers to later stages. At 8 ps the routed layout held 416 fewer of its
-9,877 hold buffers but lost 15 ps of setup, and the clock ECO left a spread
-of 31.8 ps against its 24 ps window (runs/hold_census.rst).
+inside a block 4 to 6 ps worse than the block alone.
 
-Most hold buffers protect input-port registers (5,326), whose min input
-delay of 0 counts from the earliest register arrival at FF while they are
-clocked 20 to 35 ps later, then scan-in pins between neighbours on
-different leaves (2,773) and macro inputs (1,372), which need 50 ps. Each
-class would shrink only if its clock moved, which the clocking above does
-not do.
+Each repair stage aims at a margin derived from how far its estimate of hold
+slack lay from extraction on the same layout (release 1.0's routed database,
+every end within 60 ps of a miss, runs/hold_census.rst):
+
+==============  =======================  ===============  ===============  ==========
+stage           estimate                 median at FF     99th pct at FF   margin
+==============  =======================  ===============  ===============  ==========
+tree            placement, clock wires   -0.1 ps          +20.8 ps         no repair
+                at M5's RC                                (+37.7 macros)
+global route    global routes            -0.2 ps          +4.8 ps          8 ps
+clock ECO       extraction               (sign-off read   \-              8 ps
+                                         0.8 ps worse)
+==============  =======================  ===============  ===============  ==========
+
+A positive figure is an estimate that reads more slack than extraction. The
+tree stage's estimate is too far off in both directions to repair hold on,
+so that stage repairs setup alone. The clock ECO aims at 8 ps: the 6 ps
+above, the 0.8 ps by which sign-off read hold worse than the flow's
+extraction in run full6, and 1.2 ps for the routes of the buffers it adds.
+Global route aims at the same 8 ps. Its estimate errs by about nothing at
+the median, so the few ends that it leaves short are mended in the clock
+ECO, and that costs fewer cells than a margin that would cover the tail at
+every end.
+
+Three more measures keep the repair to what the ends need. An input port's
+min delay of 0 counts from the reference register's early arrival, while
+the capture register is timed at its late arrival, so each input path needs
+20 to 60 ps more than its port buffer gives. One of the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, RVT) goes behind each input's port buffer, the
+smallest that brings hold to the margin at SS and FF and leaves the 40 ps
+setup margin of the stage. An input with more than four loads gets a buffer
+behind its delay cell, because a delay cell drives a large load slowly. The
+delay cells are free for hold repair alone, and a slew repair follows each
+hold repair, since a delay cell that drives a long wire can break the slew
+limit. The scan chains are in clock-leaf order (section Scan). And the hold
+repair pads only the ends that miss its margin; the layout tool's repair
+otherwise also pads ends that meet it narrowly (tools/README.rst).
+
+We left the macros on their clock. Clocking them ahead of the registers was
+tried on the tree stage's estimate: feeds higher up the tree load its trunk,
+and with four levels allowed the mean register arrival moved from 322 to
+382 ps at SS. On the global-route estimate, before any repair, the macros'
+late arrivals at SS lay from 47 ps ahead of the registers' mean to 11 ps
+behind it, and only 3 of the 30 macros had an input below 0 ps, so a repair
+on that estimate gives each macro input the delay that its own arrival
+needs. The clocking above is therefore unchanged, and so is design review
+finding 11.
 
 Count-update loop
 ~~~~~~~~~~~~~~~~~
