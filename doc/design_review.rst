@@ -313,3 +313,27 @@ Faults found by later work are recorded in the same way.
      - The sign-off ``gatesim`` item (every bench run on the synthesized
        and the final netlist, from three random starts and from all
        ones)
+   * - 5
+     - The shift constraints held ``scan_en`` at 1 on the port, and the
+       constant reached the SE pin of every clock gate. The kit's clock
+       gate passes only a falling edge on its SE-conditioned arc, so a
+       standard timer reading the shift view handed to the next level
+       found 14,809 endpoints behind the gates unclocked.
+     - high
+     - The shift constraints hold ``scan_en`` at 1 on the scan flops' SE
+       pins, and the gates' SE stays on the switching net.
+     - ``make views``, which reads each mode's hand-off SDC in a fresh
+       timing session and fails on any ``check_setup`` finding; both
+       modes pass on the main build (runs/views_sdc.rst)
+   * - 6
+     - Hold repair ran on the clock tree stage's estimate, which read hold
+       up to 21 ps better or 8 ps worse than extraction, and stacked a
+       16 ps margin on it, and the layout tool's repair also padded ends
+       that met the margin. Release 1.0 held 9,877 hold buffers.
+     - medium
+     - Scan chains in clock-leaf order, one delay cell behind each input
+       port, the clock balanced at global route before hold repair,
+       margins from measured estimate error, and a repair that pads only
+       the ends that miss (plan, section Hold margin).
+     - The hold census (runs/hold_census.rst): 1,961 hold cells in run
+       hold11; sign-off hold at FF in run full7 (runs/signoff_full7.rst)

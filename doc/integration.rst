@@ -105,14 +105,15 @@ Clock and reset
 arrival at the block's registers. To balance the block's registers with
 the core's, the chip's clock tree delivers ``clk`` at the pin earlier by the
 block's insertion delay, the mean arrival at the registers: 283 ps at SS,
-212 ps at TT and 171 ps at FF in both revisions (run full6). The Liberty
-views' clock arcs include it.
+211 ps at TT and 171 ps at FF (run full7; 212 ps at TT in release 1.0).
+The Liberty views' clock arcs include it.
 
 The next level should time hold into and out of the block with the
 block's own views, one corner at a time. Inside the block, hold at FF keeps
-at least 6 ps beyond the 8 ps uncertainty of the specification (+7.8 ps in
-both revisions, run full6), because flat timing at the next level reads hold inside a block
-4 to 6 ps worse than the block alone. The next level should assume no more
+at least 6 ps beyond the 8 ps uncertainty of the specification (+6.7 ps
+in the base, run full7, where release 1.0 read +7.8 ps), because flat
+timing at the next level reads hold inside a block 4 to 6 ps worse than
+the block alone. The next level should assume no more
 hold slack than that at the block's registers.
 
 ``rst_n`` is active low and synchronous to ``clk``. It must be low for at
@@ -146,11 +147,12 @@ Differences between the revisions
 The pins, their order and shapes, the outline, the supply pins and the
 feed points are the same in both revisions, and so is every port budget.
 The views differ only in small ways. Between the base's and revision B's
-Liberty views, no arc of a data port moves by more than 1.4 ps at SS and
-0.7 ps at FF, because the new cells sit beside the port checks and touch no
-path from or to a pin. The clock pin's minimum period grows by 17.6 ps at
-SS, since the limit-check path into ``result_limit`` now passes one more
-gate, and the block's cell area grows by 10.1 um2. Revision B adds 70
+Liberty views of run full7, no arc of a data port moves by more than
+1.6 ps at SS and 0.6 ps at FF, because the new cells sit beside the port
+checks and touch no path from or to a pin, and the LEF views are equal.
+The clock pin's minimum period grows by 14.9 ps at SS (899.0 to 913.9 ps),
+since the limit-check path into ``result_limit`` now passes one more gate.
+In release 1.0 the same figures were 1.4 and 0.7 ps and 17.6 ps. Revision B adds 70
 instances and moves none (runs/eco_revision_b.rst).
 
 Scan
@@ -159,12 +161,14 @@ Scan
 The block has full scan in 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` high. ``scan_en``
 must be held low in the functional mode. The chains are stitched by
-location after placement. The kit's scan flops have only a QN output, so
-each flop inverts the shifted data, and a chain's output is the input
-inverted once per flop in the chain. The pattern generator therefore needs
-each chain's length and order, which come from the scan-stitch stage of
-``make place`` for the base and from the ECO (build/eco/final/scan_chains.txt)
-for revision B. At 192 entries the base's chains hold 666 or 667 flops,
+location after placement, and once the clock tree is built each chain is
+put in clock-leaf order with the same flops. The kit's scan flops have only
+a QN output, so each flop inverts the shifted data, and a chain's output is
+the input inverted once per flop in the chain. The pattern generator
+therefore needs each chain's length and order. The lengths come from the
+scan-stitch stage of ``make place`` for the base and from the ECO
+(build/eco/final/scan_chains.txt) for revision B, and the order is the one
+in the final netlist, which ``make scan-shift`` traces. At 192 entries the base's chains hold 666 or 667 flops,
 and the four chains of 667 (3, 7, 11 and 15) invert. Revision B puts each
 port's ``check_db`` into the chain of that port's ``check_above_4g``, so
 chains 4 and 9 are one flop longer, chain 7 two and chain 8 three (667,

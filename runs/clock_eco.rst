@@ -111,3 +111,15 @@ hold repair (commit efe133f): 1,236 buffers added and 169 cells sized or
 moved in all, setup +49.4 ps, hold +8.6 ps, spread still 23.8 ps. Sign-off
 read a clock skew of 21.5 ps on that layout and passed it whole
 (runs/signoff_full5.rst).
+
+Balancing before hold repair (hold11)
+-------------------------------------
+
+The edits now run first at global route, on the routes' estimate, before
+any hold repair, so that hold is repaired on the clock as it stays
+(flow/clock_balance.tcl holds the edits for both stages). In run hold11 the
+global-route stage took the register arrivals at SS from 278.2 to 329.5 ps
+(spread 51.3 ps) to 292.3 to 316.5 ps (24.2 ps) in three rounds. On the
+extracted layout the clock ECO then read a spread of 28.3 ps, changed five
+heads in two rounds and ended at 23.8 ps, and its hold repair added 17
+cells, against 1,234 in the build above (runs/hold_census.rst).

@@ -39,3 +39,15 @@ full6_signoff,signoff,43.2,0,7.8,0,0,,8030900,make signoff from a clean checkout
 full6_signoff_eco,signoff,39.9,0,7.8,0,0,,8030900,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; own checks PASS incl. macros and grid against the base; runs/signoff_full6.rst
 rel10_release,signoff,43.2,0,7.8,0,0,,117fbbf,release 1.0: signoff --release on srn from a clean clone (100 min): SIGNOFF PASS (29 passed incl. record); every figure equal to full6's; runs/release_1_0.rst
 rel10_release_eco,signoff,39.9,0,7.8,0,0,,117fbbf,release 1.0: signoff --release on srn_eco from the same clone (93 min): SIGNOFF PASS (30 passed incl. frozen and record); eco_instances 70; runs/release_1_0.rst
+est_err,analysis,,,,,,,6a70e6d,hold slack at every end of release 1.0's droute database by the tree stage's estimate (M5 clock wires) and the global-route estimate against extraction: p99 optimism at FF 20.8 and 4.8 ps (macros 37.7 and 9.4); runs/hold_census.rst
+port_skew,analysis,,,,,,,6a70e6d,the flow's port-register measure on release 1.0: 50.5 ps on the tree stage's estimate; 12.4 ps on the routed and extracted layout where sign-off read 11.4; runs/hold_census.rst
+hold_hb,cts,-10.1,,16.0,,,,uncommitted,tree stage alone: hold repair to 16 ps added 6099 buffers; 4190 with the kit's delay cells freed; runs/hold_census.rst
+tree25,cts,,,,,,,uncommitted,macros clocked 25 ps ahead of the registers by feeds up to four levels up: mean register arrival 322 to 382 ps at SS; with two and three levels and 20 ps 327 and 340 ps; dropped; runs/hold_census.rst
+hold_m13_nobal,final,47.7,0,8.4,0,0,,uncommitted,delay cells behind the input ports and hold repair at global route (13 ps) and the clock ECO (8 ps): 7716 hold cells; runs/hold_census.rst
+hold_m13,final,54.0,0,11.2,0,0,,uncommitted,the same with the clock balanced at global route before hold repair: 7368 hold cells; the clock ECO found no edit to make; runs/hold_census.rst
+hold_m8,final,51.3,0,10.3,0,0,,uncommitted,global-route hold margin 8 ps: 6915 hold cells (1544 of them in the clock ECO); runs/hold_census.rst
+hold_refresh,droute,,,,0,18,,uncommitted,routes closed and reopened in each pass of the port delay step: 18 router violations at macro pins; dropped; runs/hold_census.rst
+hold_hook,final,62.0,0,7.9,0,0,19239,uncommitted,hold repair pads only the ends that miss (the hook): 2510 hold cells; sign-off slack and lvs PASS; electrical FAIL on 34 delay cells over the slew limit (0.389 ns against 0.32); runs/hold_census.rst
+hold11_dev,final,55.0,0,8.1,0,0,,uncommitted,scan chains in clock-leaf order; 23 router violations at attribute-macro pins mended by 7 macro pin buffers; 2018 hold cells; route check FAIL: 9 inputs whose hold cell sat between the port and its buffer
+hold11,final,47.8,0,8.1,0,0,19091,77c5f21,port nets dont_touch: 1961 hold cells (input ports 1613 incl. 1372 delay cells and drivers; scan-in 128; macros 213); route check PASS in both modes (SS setup 49.2 ps; FF hold 6.9 ps); global route's first pass left 2336 tracks of overflow (release 1.0: 2184) and detailed routing 0 violations; runs/hold_census.rst
+views_sdc,views,,,,,,,9a1fdd8,hand-off SDC of both modes read in a fresh OpenSTA session: func and shift PASS on hold11_dev's layout; shift failed on release 1.0's constraints (14809 unconstrained endpoints behind the clock gates); runs/views_sdc.rst
