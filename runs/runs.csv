@@ -51,3 +51,7 @@ hold_hook,final,62.0,0,7.9,0,0,19239,uncommitted,hold repair pads only the ends 
 hold11_dev,final,55.0,0,8.1,0,0,,uncommitted,scan chains in clock-leaf order; 23 router violations at attribute-macro pins mended by 7 macro pin buffers; 2018 hold cells; route check FAIL: 9 inputs whose hold cell sat between the port and its buffer
 hold11,final,47.8,0,8.1,0,0,19091,77c5f21,port nets dont_touch: 1961 hold cells (input ports 1613 incl. 1372 delay cells and drivers; scan-in 128; macros 213); route check PASS in both modes (SS setup 49.2 ps; FF hold 6.9 ps); global route's first pass left 2336 tracks of overflow (release 1.0: 2184) and detailed routing 0 violations; runs/hold_census.rst
 views_sdc,views,,,,,,,9a1fdd8,hand-off SDC of both modes read in a fresh OpenSTA session: func and shift PASS on hold11_dev's layout; shift failed on release 1.0's constraints (14809 unconstrained endpoints behind the clock gates); runs/views_sdc.rst
+ci11,ci,,,,,,,4fc280e,CI dry run (.ci/run) from a clean clone beside the sign-off: PASS in 40 min
+views_full7,views,,,,,,,4fc280e,make views-all on full7's layouts in 9 min: both modes' hand-off SDC read cleanly for both revisions; LEF equal between revisions; data-port arcs within 1.6 ps at SS
+full7_signoff,signoff,44.3,0,6.7,0,0,,4fc280e,make signoff from a clean clone (both revisions in 193 min): srn SIGNOFF PASS (28 passed); own checks PASS; 78899 placed cells; 1961 hold cells; runs/signoff_full7.rst
+full7_signoff_eco,signoff,44.1,0,6.7,0,0,,4fc280e,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; own checks PASS incl. macros and grid against the base; runs/signoff_full7.rst

@@ -19,47 +19,51 @@ limit check takes 64 KiB as the upper bound instead of 4 GiB. Both come
 from one checkout: `make signoff` builds the base to GDS, makes revision B
 on it by the ECO script, and signs off each.
 
-Both revisions are **signed off**, and **release 1.0 is commit 117fbbf**.
-One `make signoff` from a clean clone of commit 8030900 (run `full6`, 197
-minutes) ended SIGNOFF PASS on `srn` (28 checks) and on `srn_eco` (29
-checks, the frozen check included), and every project check passed on
-both; signoff/pending is empty. Commit 117fbbf adds to 8030900 only
-documents, run records and the hold census script. In a clean clone of
-117fbbf, sign-off's release runs (run `rel10`,
-[runs/release_1_0.rst](runs/release_1_0.rst)) passed on both
-configurations with nothing open, and each figure equalled the record of
-full6. The table gives full6's figures
-([runs/signoff_full6.rst](runs/signoff_full6.rst), runs/signoff.csv,
-commit 8030900), which are therefore also those of release 1.0. The
-layouts are the same, byte for byte, as those of the working build of
-commit efe133f (run full5), so the layout picture shows this run's base.
+Both revisions are **signed off** at commit 4fc280e, the candidate for
+release 1.1. **Release 1.0 (commit 117fbbf) stays the current release**
+until sign-off's release runs pass on release 1.1, which have not run yet.
+Release 1.1 takes the hold repair to its causes, so that the base holds
+1,961 hold cells instead of 9,877 and 78,899 placed cells instead of
+86,882 ([runs/hold_census.rst](runs/hold_census.rst)); function, RTL,
+port budgets and every target are unchanged. One `make signoff` from a
+clean clone of commit 4fc280e (run `full7`,
+[runs/signoff_full7.rst](runs/signoff_full7.rst)) ended SIGNOFF PASS on
+`srn` (28 checks) and on `srn_eco` (29 checks, the frozen check included), and every project check
+passed on both; signoff/pending is empty. The table gives full7's figures
+(commit 4fc280e, runs/signoff.csv), with release 1.0's (run full6, commit
+8030900) in brackets where they moved. The layout picture shows this run's
+base.
 
 | target | specification | base | revision B |
 |---|---|---|---|
-| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +43.2 ps at SS (estimate), +143.0 at TT, +196.9 at FF; TNS 0 | setup slack +39.9 ps at SS (estimate), +141.8 at TT, +197.1 at FF; TNS 0; worst path now port 1's limit check |
-| hold | 8 ps uncertainty, SS and FF | hold slack +35.8 ps at SS, +18.8 at TT, +7.8 at FF (estimate) | hold slack +35.8 ps at SS, +18.8 at TT, +7.8 at FF (estimate) |
-| shift mode | 10 ns, scan_en held 1 | setup slack +9.00 ns, hold as above | setup slack +9.00 ns, hold as above |
-| port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | met in every mode and corner; the data-port arcs of the Liberty views within 1.4 ps of the base's |
+| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +44.3 ps at SS (estimate), +141.9 at TT, +196.6 at FF (+43.2, +143.0, +196.9); TNS 0 | setup slack +44.1 ps at SS (estimate), +141.7 at TT, +197.1 at FF (+39.9, +141.8, +197.1); TNS 0 |
+| hold | 8 ps uncertainty, SS and FF | hold slack +22.3 ps at SS, +13.0 at TT, +6.7 at FF (estimate) (+35.8, +18.8, +7.8) | hold slack +22.2 ps at SS, +13.0 at TT, +6.7 at FF (estimate) (+35.8, +18.8, +7.8) |
+| shift mode | 10 ns, scan_en held 1 | setup slack +8.23 ns (+9.00; scan_en into the clock gates is now timed), hold as above | setup slack +8.23 ns (+9.00), hold as above |
+| port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | met in every mode and corner |
 | sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 (bench `workload`) | 8.00, 2.00, 2.00, 7.00; 47 directed vectors of the new bound, each on every port of its kind |
 | translation latency | at most 5 cycles | 5 | 5 |
-| size | about 80,000 placed instances, 30 macros | 86,882 placed cells (fill and taps left out), 9,877 of them hold buffers; 67,642 synthesized cells; 30 macros | 86,952 placed cells (70 added, none moved); 67,229 synthesized cells from the patched RTL |
+| size | about 80,000 placed instances, 30 macros | 78,899 placed cells (86,882; fill and taps left out), 1,961 of them hold cells (9,877); 67,642 synthesized cells; 30 macros | 78,969 placed cells (70 added, none moved; 86,952), the same 1,961 hold cells; 67,229 synthesized cells from the patched RTL |
 | outline | locked: die at most 31,813 um2 | die 392.742 x 81.0 um (31,812 um2), core 390.582 x 78.84 um | the same (frozen check: ports, pins, pin order, outline unchanged) |
 | routing layers | signals on M1 to M7 | M2 to M7 used | M2 to M7 used |
 | SLVT share | at most 28% of cells | 8.1% of 81,489 cells after placement (floorplan check) | the same placement, 7 SLVT cells added |
-| static IR drop | at most 3% per rail | VDD 2.03%, VSS 2.28% (16.0 mV) (estimate) | VDD 2.03%, VSS 2.29% (16.0 mV) (estimate) |
-| clock skew at the flops | at most 30 ps | 21.5 ps | 21.5 ps; the tree unchanged but for the 7 new sinks |
-| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 11.4 ps of the mean | within 11.4 ps of the mean |
-| clock | slew at most 60 ps at TT | 30.1 ps; latency 283 ps at SS | 30.1 ps; latency 283 ps at SS |
-| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 40,975 stock markers; LVS clean | DRC 0 beyond the 40,992 stock markers; LVS clean; macros and grid unchanged (own check) |
+| static IR drop | at most 3% per rail | VDD 2.02%, VSS 2.19% (15.4 mV) (estimate) (2.03%, 2.28%) | VDD 2.02%, VSS 2.20% (15.4 mV) (estimate) (2.03%, 2.29%) |
+| clock skew at the flops | at most 30 ps | 23.6 ps (21.5) | 23.6 ps (21.5); the tree unchanged but for the 7 new sinks |
+| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 12.2 ps of the mean (11.4) | within 12.2 ps of the mean (11.4) |
+| clock | slew at most 60 ps at TT | 30.6 ps (30.1); latency 283 ps at SS | 30.6 ps (30.1); latency 283 ps at SS |
+| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 40,627 stock markers; LVS clean | DRC 0 beyond the 40,636 stock markers; LVS clean; macros and grid unchanged (own check) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
 | mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% |
-| power | (reported) | 275.1 mW at TT on the workload, 246.7 mW in the macros (estimate) | 275.1 mW at TT on the workload, 246.7 mW in the macros (estimate) |
-| ECO | at most 200 instances added or moved; macros, pins, clock tree, grid frozen | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; worst limit-check path +39.9 ps at SS (port 1; the ECO's own extraction read +61.6 ps before the change and +31.8 after) |
+| power | (reported) | 273.1 mW at TT on the workload (275.1), 246.7 mW in the macros (estimate) | 273.2 mW at TT on the workload (275.1), 246.7 mW in the macros (estimate) |
+| ECO | at most 200 instances added or moved; macros, pins, clock tree, grid frozen | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; worst limit-check path +38.1 ps at SS by the ECO's own extraction (port 2, +65.0 before the change), and sign-off's worst setup path is the base's |
 
 Figures marked as estimates rest on the register files' typical-only timing
 view (derated by 10%, twice the cells' 5%) and on the specification's 2.5
 and 1.5 mW per macro: setup at SS and hold at FF run through the macros,
-and power and drop take the macros' power from the specification.
+and power and drop take the macros' power from the specification. Hold
+slack fell at every corner because the repair now stops at its margin
+instead of padding past it; at FF it keeps the plan's 6 ps for the next
+level with 0.7 ps to spare. Clock skew rose by 2.1 ps and stays under the
+plan's 30 ps.
 
 Closed: function and the bench's figures, timing in both modes at every
 corner, clock skew, equivalence of the synthesized and the routed netlist
@@ -67,22 +71,18 @@ with the RTL, structure, crossings, placement, routing, DRC, LVS, power and
 static drop, and the project's own scan, reset, floorplan and route checks,
 for both revisions; for revision B also the frozen items, the ECO's
 instance count and the project's check of the macros and the grid against
-the base. The hold buffers are counted by class and stage
-([runs/hold_census.rst](runs/hold_census.rst)); a smaller repair margin
-was tried and dropped.
+the base. The hold cells are counted by class before and after, with each
+class's cause and fix ([runs/hold_census.rst](runs/hold_census.rst)).
+The hand-off SDC of both modes is written as the timer resolved it and
+read back cleanly in a fresh timing session ([runs/views_sdc.rst](runs/views_sdc.rst));
+`make views-all` built the views of both revisions from full7's layouts.
 
-Closed as well: release 1.0, the release runs of both configurations on
-commit 117fbbf (run rel10), and the hand-off views of both revisions,
-built by `make views-all` from that clone's layouts.
-
-Open: no check. Weaknesses that remain without a failing check: hold at FF is +7.8 ps, 6 ps beyond
-the 8 ps uncertainty being the block's own margin for the next level up;
-9,877 of the 86,882 placed cells are hold buffers, 5,326 of them at
-input-port registers, which is the main reason the block lies 9% over the
-estimate of about 80,000; sign-off's DRC deck ran on 72 of the die's 360
-windows, as it draws them; the rtl item rests 70 of 37,153 compare points
-of revision B (73 of 37,132 of the base) on random cycles rather than
-proof.
+Open: the release runs (`signoff run CONFIG --release`) of release 1.1 on
+both configurations. Weaknesses that remain without a failing check: hold
+at FF is +6.7 ps, 0.7 ps over the block's own 6 ps margin for the next
+level up; sign-off's DRC deck ran on 72 of the die's 360 windows, as it
+draws them; the rtl item rests 69 of 37,132 compare points of the base
+(71 of 37,153 of revision B) on random cycles rather than proof.
 
 ## Documents
 
@@ -148,9 +148,10 @@ through it. It then makes revision B by the ECO on that layout and runs
 revision B's bench, the macro and grid check against the base, the route
 check, the equivalence proof against the patched RTL and the scan shift.
 `.ci/run` installs what it needs and calls it; a run from a clean clone of
-commit 117fbbf took 39 minutes on 15 cores, beside a sign-off run.
-`make signoff` runs outside CI; from a clean checkout it took 197 minutes for both
-revisions (run full6): 8 minutes to build both to GDS, then one whole
+commit 4fc280e took 40 minutes on 15 cores, beside a sign-off run (run
+ci11).
+`make signoff` runs outside CI; from a clean checkout it took 193 minutes for both
+revisions (run full7): 10 minutes to build both to GDS, then one whole
 sign-off at a time. The release runs (`signoff run CONFIG --release`) are
 whole runs too: 100 and 93 minutes at four jobs (run rel10).
 
