@@ -27,9 +27,11 @@ AO31 that ORs the new term into ``result_limit``. Each ``check_db`` sits
 right after ``check_above_4g`` in that register's scan chain, so four chains
 are longer in revision B (see Scan).
 
-Release 1.0 is commit 117fbbf: sign-off's release runs passed on both
-revisions from a clean clone of it (run rel10), and ``make views-all`` on
-that commit builds the views described below for each.
+Release 1.1 is commit 58a234b: sign-off's release runs passed on both
+revisions from a clean clone of it (run rel11), and ``make views-all`` on
+that commit builds the views described below for each. Its layouts are
+byte for byte those of run full7, whose figures this document gives. The
+previous release, 1.0, is commit 117fbbf (run rel10).
 
 Views
 -----

@@ -19,20 +19,24 @@ limit check takes 64 KiB as the upper bound instead of 4 GiB. Both come
 from one checkout: `make signoff` builds the base to GDS, makes revision B
 on it by the ECO script, and signs off each.
 
-Both revisions are **signed off** at commit 4fc280e, the candidate for
-release 1.1. **Release 1.0 (commit 117fbbf) stays the current release**
-until sign-off's release runs pass on release 1.1, which have not run yet.
-Release 1.1 takes the hold repair to its causes, so that the base holds
-1,961 hold cells instead of 9,877 and 78,899 placed cells instead of
-86,882 ([runs/hold_census.rst](runs/hold_census.rst)); function, RTL,
-port budgets and every target are unchanged. One `make signoff` from a
-clean clone of commit 4fc280e (run `full7`,
+**Release 1.1 is commit 58a234b**, and both revisions are **signed off**
+in it: sign-off's release runs (`signoff run CONFIG --release`) passed on
+`srn` and on `srn_eco` from a clean clone of that commit (run `rel11`,
+[runs/release_1_1.rst](runs/release_1_1.rst)), with every figure equal to
+the record. The previous release, 1.0, is commit 117fbbf. Release 1.1 takes
+the hold repair to its causes, so that the base holds 1,961 hold cells
+instead of 9,877 and 78,899 placed cells instead of 86,882
+([runs/hold_census.rst](runs/hold_census.rst)); function, RTL, port
+budgets and every target are unchanged. Its flow is that of commit
+4fc280e: one `make signoff` from a clean clone of it (run `full7`,
 [runs/signoff_full7.rst](runs/signoff_full7.rst)) ended SIGNOFF PASS on
-`srn` (28 checks) and on `srn_eco` (29 checks, the frozen check included), and every project check
-passed on both; signoff/pending is empty. The table gives full7's figures
-(commit 4fc280e, runs/signoff.csv), with release 1.0's (run full6, commit
-8030900) in brackets where they moved. The layout picture shows this run's
-base.
+`srn` (28 checks) and on `srn_eco` (29 checks, the frozen check included),
+every project check passed on both, and it wrote the record
+runs/signoff.csv; commit 58a234b adds only that record and the documents.
+signoff/pending is empty. The table gives full7's figures (commit 4fc280e,
+runs/signoff.csv), which the release runs of commit 58a234b repeated
+exactly, with release 1.0's (run full6, commit 8030900) in brackets where
+they moved. The layout picture shows this run's base.
 
 | target | specification | base | revision B |
 |---|---|---|---|
@@ -65,7 +69,8 @@ instead of padding past it; at FF it keeps the plan's 6 ps for the next
 level with 0.7 ps to spare. Clock skew rose by 2.1 ps and stays under the
 plan's 30 ps.
 
-Closed: function and the bench's figures, timing in both modes at every
+Closed: sign-off's release runs of release 1.1 on both revisions,
+function and the bench's figures, timing in both modes at every
 corner, clock skew, equivalence of the synthesized and the routed netlist
 with the RTL, structure, crossings, placement, routing, DRC, LVS, power and
 static drop, and the project's own scan, reset, floorplan and route checks,
@@ -77,12 +82,12 @@ The hand-off SDC of both modes is written as the timer resolved it and
 read back cleanly in a fresh timing session ([runs/views_sdc.rst](runs/views_sdc.rst));
 `make views-all` built the views of both revisions from full7's layouts.
 
-Open: the release runs (`signoff run CONFIG --release`) of release 1.1 on
-both configurations. Weaknesses that remain without a failing check: hold
-at FF is +6.7 ps, 0.7 ps over the block's own 6 ps margin for the next
-level up; sign-off's DRC deck ran on 72 of the die's 360 windows, as it
-draws them; the rtl item rests 69 of 37,132 compare points of the base
-(71 of 37,153 of revision B) on random cycles rather than proof.
+Open: nothing that a check judges. Weaknesses that remain without a
+failing check: hold at FF is +6.7 ps, 0.7 ps over the block's own 6 ps
+margin for the next level up; sign-off's DRC deck ran on 72 of the die's
+360 windows, as it draws them; the rtl item rests 69 of 37,132 compare
+points of the base (71 of 37,153 of revision B) on random cycles rather
+than proof; mutant 99 in the control logic survives.
 
 ## Documents
 
@@ -153,7 +158,8 @@ ci11).
 `make signoff` runs outside CI; from a clean checkout it took 193 minutes for both
 revisions (run full7): 10 minutes to build both to GDS, then one whole
 sign-off at a time. The release runs (`signoff run CONFIG --release`) are
-whole runs too: 100 and 93 minutes at four jobs (run rel10).
+whole runs too: 72 minutes each at four jobs for release 1.1 (run rel11;
+100 and 93 for release 1.0, run rel10).
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
