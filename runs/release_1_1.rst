@@ -100,6 +100,12 @@ Excerpts of report.json (``"release": true``, nothing in ``not_run``)::
                   setup_slack_ns 0.044147, hold_slack_ns 0.006681, power_mw 273.18,
                   synth_cells 67229, eco_instances 70 each equal to the record
 
+The hold census of revision B's final database in the same clone
+(``make script SCRIPT=scripts/hold_census.tcl
+INPUT=build/eco/final/srn.odb``) gives the base's 1,961 hold cells class by
+class (pool macros 127, checkpoint macros 86, input-port registers 1,613,
+scan-in pins 128, other registers 7): the ECO adds none.
+
 Each record item also counts two checks of the record itself (no figure
 missing from runs/signoff.csv, none recorded and not measured), so the
 runs print 20 and 21 items. The release runs count one check more than
