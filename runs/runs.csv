@@ -57,3 +57,4 @@ full7_signoff,signoff,44.3,0,6.7,0,0,,4fc280e,make signoff from a clean clone (b
 full7_signoff_eco,signoff,44.1,0,6.7,0,0,,4fc280e,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; own checks PASS incl. macros and grid against the base; runs/signoff_full7.rst
 rel11_release,signoff,44.3,0,6.7,0,0,,58a234b,release 1.1: signoff --release on srn from a clean clone (72 min): SIGNOFF PASS (29 passed incl. record); every figure equal to full7's; runs/release_1_1.rst
 rel11_release_eco,signoff,44.1,0,6.7,0,0,,58a234b,release 1.1: signoff --release on srn_eco from the same clone (72 min): SIGNOFF PASS (30 passed incl. frozen and record); eco_instances 70; runs/release_1_1.rst
+ci12,ci,,,,,,,d08a098,CI dry run (.ci/run) from a clean clone of the release 1.1 record commit: PASS in 32 min
