@@ -314,7 +314,12 @@ The west logic takes 7,733 um2 at 192 entries, 57% of the west region's
 spread about 1,000 um2 of it into the port region, and global routing
 overflowed at the wall that the checkpoint macros and port 0's base column
 form. A density of 0.72 lets the west logic stay at its own utilization,
-and global routing then closes. About 1,600 um2 of west logic still sits in
+and global routing then ends with no edge short of tracks. It does not end
+within the reserve that it holds back for detailed routing (25% of each
+signal layer's tracks, 40% on M6): in run full7, 1,200 gcell edges exceed
+that adjusted capacity by 1,456 tracks in all, each with physical tracks
+free, and detailed routing then ends with no violation. About 1,600 um2 of
+west logic still sits in
 port 0's slice and the register band below the wall. The placement check
 (``scripts/check_floorplan.tcl``) holds every region to 75% of its rows. If
 the west region grows, the ratio of west to port width is the first thing

@@ -87,7 +87,11 @@ failing check: hold at FF is +6.7 ps, 0.7 ps over the block's own 6 ps
 margin for the next level up; sign-off's DRC deck ran on 72 of the die's
 360 windows, as it draws them; the rtl item rests 69 of 37,132 compare
 points of the base (71 of 37,153 of revision B) on random cycles rather
-than proof; mutant 99 in the control logic survives.
+than proof; mutant 99 in the control logic survives; global routing ends
+1,456 tracks over the capacity that it keeps for detailed routing, on
+1,200 gcell edges that still have physical tracks free, so detailed routing
+starts with that overflow and ends with no violation (run full7, plan
+section Floorplan).
 
 ## Documents
 
