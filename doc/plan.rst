@@ -661,6 +661,203 @@ the tight path, about 30 ps at SS, and it is an SLVT cell for that reason.
 The new cells took 70 instances and moved none, and hold on the changed
 paths needed no buffer.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a fault found after the base layers
+are made can be fixed in the metal and via layers alone. A spare is a kit
+cell with its inputs tied and its output open. It is placed by the flow
+like any other cell and left out of the size figure, because it adds no
+function until a metal-only change takes it.
+
+Kinds
+~~~~~
+
+We took the kinds from the logic where late changes are most likely to
+land: the check stage of the translation ports, the fill checks, and the
+count and free-list control of the west region. Counted per region on the
+synthesized netlist of run full7 (each combinational cell goes with the
+first register it drives), the commonest gates are:
+
+==================  =======================================================
+region              commonest gates, most used first
+==================  =======================================================
+port check stage    INV, AO32, FA, AND2, NOR2, OR2, MAJ, AO221, AO21, OA21,
+                    XOR2
+fill checks         NOR2, INV, AO21, NAND2, AND2, AOI21, AND3, AO32, OAI22
+entry state         INV, OR2, NOR2, AND2, FA, NAND2, OA21, AND3, XOR2, AO21
+free list           INV, AND2, OR2, XOR2, AND4, AND3, NAND2, NOR2, XNOR2
+rename              INV, AO32, AO332, AO221, OA332, AND2, AND3, OR2, NOR2
+configuration       INV, NOR2, FA, AO32, AO21, AND2, OR2, XOR2
+==================  =======================================================
+
+Full adders, majority gates and the wide AO/OA cells are left out, because
+a late fix rarely needs one and each can be built from the simple gates.
+Every spare group holds the same 28 cells:
+
+=====================================  =====  =========================================
+cell                                   count  use
+=====================================  =====  =========================================
+INVx1                                  3      polarity, and the select of a mux
+BUFx2                                  1      a long new net
+NAND2x1, NOR2x1                        2 + 2  simple logic and wide ANDs and ORs
+NAND3x1, NOR3x1                        2 + 2
+AOI21x1, AOI22x1, OAI21x1, OAI22x1     4      one of each
+AO22x1                                 1      a 2-input mux with an inverter
+AO21x1, AO32x1, AND2x2, OR2x2          4      the commonest gates of the regions
+XOR2x1, XNOR2x1                        2      compares and parity
+SDFHx1                                 1      a register, on the group's clock gate
+ICGx1                                  1      the flop's clock gate
+TIELOx1, TIEHIx1                       2      ties
+=====================================  =====  =========================================
+
+The gates of the port groups are SLVT, because they serve the translation
+check, the tightest path that a late change there can land on; all other
+spares are RVT. A change of revision B's size in one port (ten cells, one
+flop) needs two groups: its 16-input AND takes four NAND3, three NAND2 and
+two NOR3. Revision B's cells were in view when these kinds and counts were
+chosen.
+
+Reach
+~~~~~
+
+A spare that a change takes lies some distance d away, so the changed net
+runs out to it and back. At SS a x1 cell slows by about 5 ps per fF of load
+and the signal layers carry about 0.17 fF per um (M2 and M3 in the kit's
+RC), so each um of d costs about 1.7 ps over both legs. A one-gate change
+costs about 35 ps at SS in RVT and 27 ps in SLVT (revision B's AO31, run
+full7), and we keep 10 ps of margin. The reach of a region is therefore
+d = (slack - gate - 10 ps) / 1.7 ps per um, taken at the slack of the
+region's tightest path that a change can use:
+
+================  =====================================  ==========  ========
+region            path, setup slack at SS in run full7   gate        reach d
+================  =====================================  ==========  ========
+port check stage  ``result_limit``, 65.0 ps (port 2)     27 ps       16 um
+fill checks       ``pool_attr``, 219 ps                  35 ps       102 um
+entry state       10th percentile of its ends, 104 ps    35 ps       35 um
+free list         10th percentile of its ends, 80 ps     35 ps       21 um
+rename            10th percentile of its ends, 166 ps    35 ps       71 um
+configuration     10th percentile of its ends, 128 ps    35 ps       49 um
+================  =====================================  ==========  ========
+
+The worst tenth of the west region's paths, the count loop among them, has
+too little slack for any added gate, so a fix there would need the logic
+restructured and no spare at any distance would serve it.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The stage ``spares`` (flow/spares.tcl) runs after the first global
+placement and before the scan stitch. It finds each region by query:
+
+* each port gets two groups at its ``result_limit`` register, the end of
+  its limit check, beside its pool macros;
+* each fill lane gets one group at the centre of its result and write
+  registers;
+* the entry state, the free list, the rename map and the configuration
+  registers each get a grid of groups over the box that holds the middle
+  90% of their registers, with a pitch of the region's reach, so that every
+  register lies within the reach of a group (Manhattan distance). A grid
+  point is dropped when a group placed before it already lies within the
+  reach, but each region keeps at least one group of its own.
+
+With the boxes of run full7 this gives 14 port groups, 2 fill groups and
+about 20 in the west, some 36 groups and 1,000 cells, 1.3% of the placed
+cells (estimate; the stage reports the count). Each group is packed into
+four or five rows at its point on free, legal sites clear of macros, their
+halos and the taps, and its cells are fixed and marked do-not-touch before
+detailed placement, so that no later stage moves, sizes or removes them.
+The gate inputs are tied to the group's TIELO and the outputs are left
+open.
+
+Each group's flop takes the ungated clock through the group's own clock
+gate, whose enable is tied low and whose test enable is ``scan_en``. The
+flop therefore holds in functional mode and costs no clock power, and it
+shifts in scan mode. Its D is tied to the TIEHI, its scan pins are
+connected, and the stitch puts it into a chain like any other flop, which
+keeps the chains' balance, ports and pins. A fix that takes the flop gives
+it the enable it needs by moving the clock gate's enable from the tie to a
+signal, so the clock tree is never touched. The flop is on a leaf of its
+own, so it never lands behind another register group's clock gate.
+
+The CI floorplan check holds the count by kind and region. Placed
+instances are reported with and without the spares.
+
+Trial of revision B as a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To show that the spares serve, revision B's change is also made in a
+scratch run as a metal-only change on the new base, with each of its cells
+taken by a free spare of the port's two groups: the bank mux by an AO22 and
+an INV, ``check_db`` by the spare flop with its clock gate's enable moved
+to the enable of the port's check registers, the 16-input AND by four
+NAND3, two NAND2 and two NOR3 and a NAND2, the NOR3 by a NOR3, and the OR
+into ``result_limit`` by the AO32 with one input moved to the TIEHI. The
+record gives the frozen check's ``base_layers`` and ``clock_tree`` results
+and the setup slack into ``result_limit`` at SS.
+
+Revision B1
+-----------
+
+In IA-32e mode (``fl_mode`` 3 or 4) a code segment with both L and D/B set
+is reserved, and a far transfer that loads it into CS raises #GP with the
+selector as error code (Intel 64 and IA-32 Architectures Software
+Developer's Manual, Volume 3A, section 5.2.1). Revision B1 is revision B
+with this check added to the CS protection row of the fill checks
+(interface specification, section Fill). It is made by a metal-only ECO on
+revision B's routed database that uses only spare cells.
+
+In the RTL the condition is ORed into ``protection_fault``::
+
+   ia32e_mode = (input_mode == 3) | (input_mode == 4)
+   cs_reserved_fault = is_cs & ia32e_mode & desc_l & desc_db
+
+Every fill check output depends on the S bit only through
+``protection_fault``, where ``system_fault = ~desc_s`` is ORed in. Raising
+``system_fault`` wherever the checks read it therefore gives exactly the
+new function, whatever structure synthesis gave the checks. The ECO feeds
+the checks ``~desc_s | cs_reserved_fault`` in place of ``~desc_s``, while
+``pool_attr[36]`` (the entry's S bit) keeps the register's own output. The
+registers give QN only, so with ``x_n`` for a register's inverted output,
+each lane takes eight spares of its fill group:
+
+==========  ================================  =====================================
+spare       inputs                            output
+==========  ================================  =====================================
+XNOR2       ``mode_n[1]``, ``mode_n[0]``      mode bits 1 and 0 equal
+XOR2        ``mode_n[2]``, ``mode_n[1]``      mode bits 2 and 1 differ
+NAND2       the two above                     not IA-32e (3 and 4 are 011 and 100)
+NAND2       ``seg_n[1]``, ``seg_n[2]``        segment bit 1 or 2 set
+NOR3        ``seg_n[0]``, ``l_n``, ``db_n``   segment bit 0, L and D/B set
+NOR2        the two NAND2 outputs             IA-32e and segment bits 2:1 clear
+AOI21       NOR3 and NOR2, ``s_n``            S set and not reserved
+INV         the AOI21                         the S fault seen by the checks
+==========  ================================  =====================================
+
+The script finds the registers by name and the check-side loads of the S
+register's output by tracing forward from it: a load whose fanout reaches
+only ``pool_attr[36]`` stays, every other load moves to the new net. It
+stops if a load reaches both. It takes, for each kind, the free spare
+nearest to the lane's registers, where a spare is free when its inputs are
+all on its group's tie and its output has no net. It then routes only the
+changed nets. No instance is added, removed, moved, resized or renamed, the
+filler stays, and the clock tree, grid and pins are untouched.
+
+The fill checks have 219 ps of setup slack at SS (run full7), and the new
+logic runs beside the existing checks from the same input registers. The
+longest new path is a mode register through four gates and the inverter
+into the check logic, about 150 ps at SS with the wire to a spare 20 um
+away. Hold is not at risk, since every new path starts at a fill input
+register and passes at least three gates.
+
+Revision B1 is judged by signoff/srn_b1.toml, whose frozen table starts from
+revision B's final database and keeps the base layers, ports, pins, their
+order, the outline and the clock tree, with a goal of no cell added, moved,
+resized or removed. The equivalence proof against the patched RTL, the
+scan shift through every chain and the check of macros and grid against the
+base run on it as on revision B.
+
 Interface rules
 ---------------
 
