@@ -337,3 +337,105 @@ Faults found by later work are recorded in the same way.
        the ends that miss (plan, section Hold margin).
      - The hold census (runs/hold_census.rst): 1,961 hold cells in run
        hold11; sign-off hold at FF in run full7 (runs/signoff_full7.rst)
+
+Spare cells and revision B1
+---------------------------
+
+The plan's sections Spare cells and Revision B1 were reviewed before any
+layout work in the same way, by a reader who got only the requirements and
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 25 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The S register of a fill lane also drives the scan input of the
+       next flop in its chain. Traced forward, that load reaches a
+       register other than ``pool_attr[36]``, so it would move to the new
+       net, and the chain would shift ``~S | cs_reserved`` in place of
+       ``~S``. The equivalence proof, with ``scan_en`` at 0, would not see
+       it.
+     - major
+     - The trace leaves every scan input on the chain, and any load whose
+       fanout reaches only scan inputs.
+     - Scan shift through every chain of revision B1 (``make
+       checks-b1``), runs/eco_revision_b1.rst
+   * - 2
+     - The reach left out the wires' own RC and took 5 ps per fF where the
+       RVT spares' worst edge is 6.4 to 6.8. At the rename map's reach of
+       71 um the two legs cost 186 ps against 166 ps of slack.
+     - major
+     - Reach from 2 x slope x 0.173 x d + 0.0056 x d x d at 6.5 ps per fF
+       (RVT): fill 66 um, entry state 25, free list 15, rename 48,
+       configuration 34.
+     - The placed base: every register of each west unit within its reach
+       (``make check_floorplan``)
+   * - 3
+     - The port's reach used revision B's AO31 (27 ps), which no spare
+       group holds; the AO32 that takes the OR is 38 ps, so the reach is
+       10 um, not 16.
+     - minor
+     - Reach 10 um from the AO32, and both port groups within it of
+       ``result_limit``.
+     - ``make check_floorplan``; the trial's slack into ``result_limit``
+       (runs/spare_trial.rst)
+   * - 4
+     - The trial's 16-input AND had three inverting levels and gave
+       ``|check_end[31:16]`` where revision B's NOR3 needs the AND.
+     - minor
+     - The tree ends in the group's AND2.
+     - The trial's netlist (runs/spare_trial.rst)
+   * - 5
+     - By the plan's test of a free spare, no flop or clock gate could be
+       free, since their clock and scan pins are connected.
+     - minor
+     - Free is defined per kind: a flop is free when its D and its clock
+       gate's enable are on the TIEHI.
+     - The trial takes one spare flop per port (runs/spare_trial.rst)
+   * - 6
+     - A grid point dropped because another region's group lay within
+       reach of it left a register 42 um from the nearest group against a
+       35 um reach, and registers outside the 90% box had no group at
+       all.
+     - minor
+     - Groups are placed until every register of the unit lies within
+       reach of the centre of a group's cells.
+     - The stage's report (``spares/spares.txt``) and ``make
+       check_floorplan``
+   * - 7
+     - Revision B1 took the nearest free spare of each kind from any
+       group, and could take port 3's NOR3 and NAND2, which a later
+       revision-B-size change in port 3 needs.
+     - minor
+     - Each lane takes its spares from its own fill group, then the
+       other lane's, never from a port's.
+     - Revision B1's list of spares used (runs/eco_revision_b1.rst)
+   * - 8
+     - The group table adds up to 27 cells, not the 28 stated.
+     - minor
+     - 27.
+     - ``make check_floorplan`` counts each kind per group
+   * - 9
+     - A square grid at a pitch of the reach takes about twice the groups
+       that Manhattan coverage needs.
+     - minor
+     - Groups are chosen where they reach the most registers not yet
+       reached, and a group that the others make redundant is dropped.
+     - The stage's report: 49 groups, 1,323 cells
+   * - 10
+     - The CI check had no fixed count to hold and was not shown to fail;
+       the plan did not say how the check treats a revision that uses
+       spares, nor that timing repair uses further spares and the router
+       may move other wires.
+     - minor
+     - Fixed counts per region and kind in the check, seen to fail on a
+       layout with one group removed; a revision lists the spares it
+       used; the repair and rerouting rules as the requirements give
+       them.
+     - runs/check_floorplan_fail.rst

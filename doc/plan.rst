@@ -693,7 +693,7 @@ configuration       INV, NOR2, FA, AO32, AO21, AND2, OR2, XOR2
 
 Full adders, majority gates and the wide AO/OA cells are left out, because
 a late fix rarely needs one and each can be built from the simple gates.
-Every spare group holds the same 28 cells:
+Every spare group holds the same 27 cells:
 
 =====================================  =====  =========================================
 cell                                   count  use
@@ -708,37 +708,41 @@ AO21x1, AO32x1, AND2x2, OR2x2          4      the commonest gates of the regions
 XOR2x1, XNOR2x1                        2      compares and parity
 SDFHx1                                 1      a register, on the group's clock gate
 ICGx1                                  1      the flop's clock gate
-TIELOx1, TIEHIx1                       2      ties
+TIELOx1, TIEHIx1                       2      ties, low for the gates, high for the flop
+                                              and the clock gate's enable
 =====================================  =====  =========================================
 
 The gates of the port groups are SLVT, because they serve the translation
 check, the tightest path that a late change there can land on; all other
 spares are RVT. A change of revision B's size in one port (ten cells, one
-flop) needs two groups: its 16-input AND takes four NAND3, three NAND2 and
-two NOR3. Revision B's cells were in view when these kinds and counts were
-chosen.
+flop) needs two groups: its 16-input AND takes four NAND3, two NAND2, two
+NOR3 and an AND2. Revision B's cells were in view when these kinds and
+counts were chosen.
 
 Reach
 ~~~~~
 
 A spare that a change takes lies some distance d away, so the changed net
-runs out to it and back. At SS a x1 cell slows by about 5 ps per fF of load
-and the signal layers carry about 0.17 fF per um (M2 and M3 in the kit's
-RC), so each um of d costs about 1.7 ps over both legs. A one-gate change
-costs about 35 ps at SS in RVT and 27 ps in SLVT (revision B's AO31, run
-full7), and we keep 10 ps of margin. The reach of a region is therefore
-d = (slack - gate - 10 ps) / 1.7 ps per um, taken at the slack of the
-region's tightest path that a change can use:
+runs out to it and back. On each leg a x1 driver slows by its slope times
+the wire's capacitance, and the wire adds its own RC delay. With the kit's
+signal layers at about 0.173 fF and 0.032 kOhm per um, and slopes at SS of
+about 6.5 ps per fF for RVT and 4 ps per fF for SLVT (worst edge), the two
+legs cost 2 x slope x 0.173 x d + 0.0056 x d x d ps. A one-gate change
+costs about 35 ps at SS in RVT, and the port's OR into ``result_limit``
+takes the AO32 (SLVT, 38 ps at its slowest input). We keep 10 ps of margin.
+The reach d of a region is the distance at which the two legs use up its
+slack less the gate and the margin, taken at the slack of the region's
+tightest path that a change can use:
 
 ================  =====================================  ==========  ========
 region            path, setup slack at SS in run full7   gate        reach d
 ================  =====================================  ==========  ========
-port check stage  ``result_limit``, 65.0 ps (port 2)     27 ps       16 um
-fill checks       ``pool_attr``, 219 ps                  35 ps       102 um
-entry state       10th percentile of its ends, 104 ps    35 ps       35 um
-free list         10th percentile of its ends, 80 ps     35 ps       21 um
-rename            10th percentile of its ends, 166 ps    35 ps       71 um
-configuration     10th percentile of its ends, 128 ps    35 ps       49 um
+port check stage  ``result_limit``, 65.0 ps (port 2)     38 ps       10 um
+fill checks       ``pool_attr``, 219 ps                  35 ps       66 um
+entry state       10th percentile of its ends, 104 ps    35 ps       25 um
+free list         10th percentile of its ends, 80 ps     35 ps       15 um
+rename            10th percentile of its ends, 166 ps    35 ps       48 um
+configuration     10th percentile of its ends, 128 ps    35 ps       34 um
 ================  =====================================  ==========  ========
 
 The worst tenth of the west region's paths, the count loop among them, has
@@ -756,33 +760,45 @@ placement and before the scan stitch. It finds each region by query:
 * each fill lane gets one group at the centre of its result and write
   registers;
 * the entry state, the free list, the rename map and the configuration
-  registers each get a grid of groups over the box that holds the middle
-  90% of their registers, with a pitch of the region's reach, so that every
-  register lies within the reach of a group (Manhattan distance). A grid
-  point is dropped when a group placed before it already lies within the
-  reach, but each region keeps at least one group of its own.
+  registers then get groups one at a time, each where it reaches the most
+  of the unit's registers that no group reaches yet, until every register
+  of the unit lies within its reach (Manhattan distance) of a group. Each
+  unit keeps at least one group of its own, and a group that the others
+  make redundant is dropped. The reach is taken 2 um short, for the spread
+  of a group's cells about its point.
 
-With the boxes of run full7 this gives 14 port groups, 2 fill groups and
-about 20 in the west, some 36 groups and 1,000 cells, 1.3% of the placed
-cells (estimate; the stage reports the count). Each group is packed into
+In the first build with spares this gave 14 port groups, 2 fill groups,
+26 for the entry state, 7 for the free list and one each for the rename
+map and the configuration, 48 groups and 1,296 cells, 1.7% of the placed
+cells. Each group is packed into
 four or five rows at its point on free, legal sites clear of macros, their
-halos and the taps, and its cells are fixed and marked do-not-touch before
-detailed placement, so that no later stage moves, sizes or removes them.
-The gate inputs are tied to the group's TIELO and the outputs are left
-open.
+halos and the taps, and its cells are fixed before detailed placement, so
+that no later stage moves them. The gate inputs are tied to the group's
+TIELO and the outputs are left open. The two tie nets are marked
+do-not-touch, since repair would otherwise give every tied pin a tie cell of
+its own (1,428 more cells in a first try).
 
 Each group's flop takes the ungated clock through the group's own clock
-gate, whose enable is tied low and whose test enable is ``scan_en``. The
-flop therefore holds in functional mode and costs no clock power, and it
-shifts in scan mode. Its D is tied to the TIEHI, its scan pins are
-connected, and the stitch puts it into a chain like any other flop, which
-keeps the chains' balance, ports and pins. A fix that takes the flop gives
-it the enable it needs by moving the clock gate's enable from the tie to a
-signal, so the clock tree is never touched. The flop is on a leaf of its
-own, so it never lands behind another register group's clock gate.
+gate, whose enable is tied high and whose test enable is ``scan_en``. A
+gate tied off would leave the flop without a clock in functional mode,
+which the timer reports as an unclocked register. Its D is tied to the
+TIEHI, its scan pins are connected, and the stitch puts it into a chain
+like any other flop, which keeps the chains' balance, ports and pins. A fix
+that takes the flop gives it the enable it needs by moving the clock gate's
+enable from the tie to a signal, so the clock tree is never touched. The
+flop is on a leaf of its own, so it never lands behind another register
+group's clock gate.
 
-The CI floorplan check holds the count by kind and region. Placed
-instances are reported with and without the spares.
+A gate is free when all its inputs are on its group's TIELO and its output
+is open. A flop is free when its D is on the TIEHI and its clock gate's
+enable is too.
+
+The CI floorplan check holds the count of groups per region and of cells
+per kind in each group, that they are fixed, tied and open as above, that
+every register of a west unit lies within the unit's reach of a group and
+each port's groups within 10 um of its ``result_limit``. It runs on the
+placed base. A revision that uses spares lists the ones it took in its own
+report. Placed instances are reported with and without the spares.
 
 Trial of revision B as a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,7 +808,7 @@ scratch run as a metal-only change on the new base, with each of its cells
 taken by a free spare of the port's two groups: the bank mux by an AO22 and
 an INV, ``check_db`` by the spare flop with its clock gate's enable moved
 to the enable of the port's check registers, the 16-input AND by four
-NAND3, two NAND2 and two NOR3 and a NAND2, the NOR3 by a NOR3, and the OR
+NAND3, two NAND2, two NOR3 and an AND2, the NOR3 by a NOR3, and the OR
 into ``result_limit`` by the AO32 with one input moved to the TIEHI. The
 record gives the frozen check's ``base_layers`` and ``clock_tree`` results
 and the setup slack into ``result_limit`` at SS.
@@ -836,13 +852,17 @@ INV         the AOI21                         the S fault seen by the checks
 ==========  ================================  =====================================
 
 The script finds the registers by name and the check-side loads of the S
-register's output by tracing forward from it: a load whose fanout reaches
-only ``pool_attr[36]`` stays, every other load moves to the new net. It
-stops if a load reaches both. It takes, for each kind, the free spare
-nearest to the lane's registers, where a spare is free when its inputs are
-all on its group's tie and its output has no net. It then routes only the
-changed nets. No instance is added, removed, moved, resized or renamed, the
-filler stays, and the clock tree, grid and pins are untouched.
+register's output by tracing forward from it. The scan input that the
+register's output also feeds, and any load that reaches only scan inputs,
+stay on the chain. A load whose fanout reaches only ``pool_attr[36]`` stays
+too, and every other load moves to the new net. The script stops if a load
+reaches both. Each lane takes its spares from its own fill group, then from
+the other lane's, and never from a port's. The script then routes the
+changed nets, with the tie nets that lost pins, and the router may move
+other wires where it needs room. Should timing need it, repair also uses
+spares only, by rewiring. No instance is added, removed, moved, resized or
+renamed, the filler stays, and the clock tree, grid and pins are
+untouched.
 
 The fill checks have 219 ps of setup slack at SS (run full7), and the new
 logic runs beside the existing checks from the same input registers. The

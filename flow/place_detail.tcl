@@ -102,10 +102,15 @@ close $out
 set counts {L 0 R 0 SL 0}
 set instances 0
 set macros 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         incr macros
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     incr instances
@@ -113,7 +118,8 @@ foreach inst [$block getInsts] {
 }
 set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
 set out [open $reports/cells.txt w]
-puts $out "placed instances $instances (taps and buffers included, macros and fill excluded)"
+puts $out "placed instances $instances (taps and buffers included, macros, spare cells and fill excluded)"
+puts $out "spare cells $spares"
 puts $out "macros $macros"
 dict for {vt count} $counts { puts $out [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]] }
 close $out

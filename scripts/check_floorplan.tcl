@@ -173,6 +173,113 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 }
 if {$misses == $misses_before_chains} { pass "scan: $scan_flops flops in [llength $lengths] chains of $lengths" }
 
+# Spare cells: groups by region, cells by kind, fixed, inputs tied, gate outputs open, the flop on its group's
+# clock gate
+set spare_groups {port0 2 port1 2 port2 2 port3 2 port4 2 port5 2 port6 2 fill0 1 fill1 1 entry_state 24
+    free_list 7 rename 1 config 1}
+set misses_before $misses
+set kinds {}
+foreach {cell count} $spare_gates { dict set kinds [string tolower [regsub {x\d+$} $cell {}]] $count }
+foreach kind {flop clock_gate tie_low tie_high} { dict set kinds $kind 1 }
+set found {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set region ""
+    foreach candidate [dict keys $spare_groups] {
+        if {[regexp "^spare_${candidate}_(\\d+)_(.+)\$" $name -> group kind]} { set region $candidate }
+    }
+    if {$region eq ""} {
+        miss "spare $name is in no planned region"
+        continue
+    }
+    if {$kind ni [dict keys $kinds]} { regsub {_\d+$} $kind {} kind }
+    dict incr found "$region $group $kind"
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { miss "spare $name is not fixed" }
+    set low [$block findNet spare_${region}_${group}_low]
+    set high [$block findNet spare_${region}_${group}_high]
+    set clock [$block findNet spare_${region}_${group}_clock]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $kind ni {flop clock_gate}} {
+            if {$net ne $low} { miss "spare $name/$pin is not tied low" }
+        } elseif {[$iterm isOutputSignal] && $kind ni {flop clock_gate tie_low tie_high}} {
+            if {$net ne "NULL"} { miss "spare $name/$pin drives [$net getName]" }
+        }
+    }
+    if {$kind eq "flop"} {
+        if {[[$inst findITerm D] getNet] ne $high} { miss "spare $name/D is not tied high" }
+        if {[[$inst findITerm CLK] getNet] ne $clock} { miss "spare $name/CLK is not on its group's clock gate" }
+    }
+    if {$kind eq "clock_gate"} {
+        if {[[$inst findITerm ENA] getNet] ne $high} { miss "spare $name/ENA is not tied high" }
+        if {[[$inst findITerm GCLK] getNet] ne $clock} { miss "spare $name/GCLK does not drive its group's clock" }
+        if {[[$inst findITerm CLK] getNet] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} {
+            miss "spare $name has an open clock or test enable"
+        }
+    }
+}
+set total 0
+dict for {region groups} $spare_groups {
+    for {set group 0} {$group < $groups} {incr group} {
+        dict for {kind count} $kinds {
+            set have [expr {[dict exists $found "$region $group $kind"] ? [dict get $found "$region $group $kind"] : 0}]
+            if {$have != $count} { miss "spare group ${region}_$group has $have of kind $kind, $count planned" }
+            incr total $have
+        }
+    }
+}
+# Every register of a west unit within the unit's reach of a group, and each port's groups within the port's
+# reach of its result_limit register (Manhattan, group centres)
+set sums {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.+_\d+)_(clock_gate|flop|tie_low|tie_high|[a-z0-9]+_\d+)$} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    dict lappend sums $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set centres {}
+dict for {group cells} $sums {
+    set x [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 0 }]] / [llength $cells]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 }]] / [llength $cells]}]
+    lappend centres [list $group $x $y]
+}
+foreach {unit pattern} $spare_units {
+    set reach [expr {[dict get $spare_reach $unit] * $dbu}]
+    set farthest 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach centre $centres {
+            set d [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 2] - $y)}]
+            if {$nearest eq "" || $d < $nearest} { set nearest $d }
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+    if {$farthest > $reach} { miss "a $unit register lies [um $farthest] um from the nearest spare group, reach [um $reach] um" }
+}
+foreach inst [$block getInsts] {
+    if {![regexp $spare_port_anchor [string map {\\ {}} [$inst getName]] -> port]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach centre $centres {
+        if {![string match spare_port${port}_* [lindex $centre 0]]} continue
+        set d [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 2] - $y)}]
+        if {$d > $spare_port_reach * $dbu} { miss "[lindex $centre 0] lies [um $d] um from port $port's result_limit" }
+    }
+}
+
+set extra [expr {[tcl::mathop::+ 0 {*}[dict values $found]] - $total}]
+if {$extra} { miss "$extra spare cells outside the planned groups and kinds" }
+if {$misses == $misses_before} {
+    pass "spares: $total cells in [tcl::mathop::+ {*}[dict values $spare_groups]] groups, each with its kinds, fixed and tied"
+}
+
 # Threshold mix: SLVT at most 28% of the standard cells
 set counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
