@@ -253,6 +253,24 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
+# Revision B1 adds the reserved code-segment check of IA-32e mode to revision B. Its copy takes the same
+# folders with revision B's patches and then its own.
+ECO_B1 := build/eco_b1
+ECO_B1_SRC := $(ECO_B1)/src
+ECO_B1_PATCHES := eco/revision_b1_rtl.patch eco/revision_b1_bench.patch
+
+$(ECO_B1_SRC)/inputs.sum: FORCE
+	$(call content_sum,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_B1_PATCHES),)
+
+$(ECO_B1_SRC)/patched: $(ECO_B1_SRC)/inputs.sum
+	rm -rf $(addprefix $(ECO_B1_SRC)/,$(ECO_COPIED))
+	cp -r $(ECO_COPIED) $(ECO_B1_SRC)
+	for patch in $(ECO_PATCHES) $(ECO_B1_PATCHES); do patch -p1 -s -d $(ECO_B1_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-b1-src
+eco-b1-src: $(ECO_B1_SRC)/patched
+
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
 
 $(ECO)/synth/inputs.sum: $(ECO_SRC)/patched FORCE
