@@ -439,6 +439,84 @@ store  0            1               64     ``0x1000``           none        none
 store  1            0               32     ``0x1000``           none        none
 =====  ===========  ==============  =====  ===================  ==========  ======
 
+Translation
+-----------
+
+A request accepted at port p in cycle t (``tp_valid[p]`` and ``tp_ready``
+high) gives its result on port p in cycle t+5 exactly. Requests are never
+stalled and every cycle can carry one per port.
+
+The effective offset ``eff`` is ``tp_offset`` cut to the address size (16,
+32 or 64 bits), so the bits above the address size may hold anything. The
+access size in bytes is ``size``. The entry supplies base, scaled limit,
+type, D/B and the unusable mark.
+
+* Flat (``tp_flat`` set): the linear address is ``eff``, with no checks.
+  The flat-mode bit wins over 64-bit mode.
+* 64-bit mode (``tp_mode64`` set, flat clear): the linear address is
+  ``base + tp_offset`` modulo 2^64 for FS and GS, and ``tp_offset`` for ES,
+  CS, SS and DS, whose bases the architecture ignores in 64-bit mode. There
+  is no limit, attribute or wrap step and no fault.
+* Otherwise: the linear address is ``base[31:0] + eff`` modulo 2^32,
+  zero-extended. The request faults when
+
+  - the entry is unusable;
+  - port p is a load port and the segment is execute-only code, or port p
+    is a store port and the segment is code or read-only data;
+  - expand-up (code, or data with type bit 2 clear): ``eff + size - 1`` is
+    above the limit;
+  - expand-down (data with type bit 2 set): ``eff`` is at or below the
+    limit, or ``eff + size - 1`` is above the upper bound given below.
+
+  The sums are computed without wrapping. The fault is #SS(0) for SS and
+  #GP(0) for every other segment. The linear address is driven even when the
+  request faults.
+
+Expand-down upper bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The upper bound of an expand-down segment depends on the revision. The base
+takes 4 GiB whatever the D/B bit and leaves the 64 KiB case to a microcode
+assist. Revision B, the next stepping, takes 64 KiB when D/B is clear, and
+revision B1 keeps that bound.
+
+========  =================  =================
+revision  D/B clear          D/B set
+========  =================  =================
+base      ``0xFFFF_FFFF``    ``0xFFFF_FFFF``
+B         ``0xFFFF``         ``0xFFFF_FFFF``
+========  =================  =================
+
+The examples below use 32-bit addresses, and 64-bit addresses in 64-bit
+mode. The expand-down segments have limit ``0xFFF``, so the lower bound
+passes. The expand-up data and the code (conforming and readable) have limit
+``0xF_FFFF``. The linear address is the same in both revisions.
+
+========================  ===  ===============  =====  =============  ==========
+segment                   D/B  offset           bytes  base revision  revision B
+========================  ===  ===============  =====  =============  ==========
+expand-down data          0    ``0xFFFF``       1      none           none
+expand-down data          0    ``0xFFFF``       2      none           #GP(0)
+expand-down data          0    ``0x1_0000``     1      none           #GP(0)
+expand-down data          0    ``0xFFFE``       4      none           #GP(0)
+expand-down data          0    ``0xFFFC``       4      none           none
+expand-down stack (SS)    0    ``0xFFFE``       4      none           #SS(0)
+expand-down data          1    ``0xFFFF``       2      none           none
+expand-down data          1    ``0x1_0000``     1      none           none
+expand-down data          1    ``0xFFFE``       4      none           none
+expand-down data          1    ``0xFFFF_FFFE``  4      #GP(0)         #GP(0)
+expand-up data            0    ``0x1_0000``     1      none           none
+expand-up data            0    ``0xFFFE``       4      none           none
+code, load port           0    ``0x1_0000``     1      none           none
+code, load port           0    ``0xFFFE``       4      none           none
+expand-down, 64-bit mode  0    ``0x1_0000``     1      none           none
+expand-down, 64-bit mode  0    ``0xFFFE``       4      none           none
+========================  ===  ===============  =====  =============  ==========
+
+With 16-bit addresses the end offset is still computed without wrapping, so
+a 2-byte access at ``0xFFFF`` ends at ``0x1_0000`` and faults in revision B
+when D/B is clear.
+
 Retire
 ------
 
