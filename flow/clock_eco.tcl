@@ -10,6 +10,8 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # level, the 0.8 ps by which sign-off read hold worse than this extraction in run full6, and 1.2 ps for the
 # routes of the buffers that the repair adds.
 set clock_eco_hold_margin 8
+set clock_eco_route_allowance 1.2
+set clock_eco_hold_rounds 3
 # Slew and capacitance repair after the moves aims this share (%) under the limits: sign-off's extraction read the
 # scan enable's slowest edge 350 ps where the limit is 320
 set clock_eco_slew_margin 20
@@ -41,73 +43,82 @@ lassign [balance_clock_heads $groups $clock_window $clock_eco_rounds $clock_feed
     clock_eco_delay extract_both 1 $log clock] groups routed
 
 # Slew, then hold repair on the extracted layout where the moves took slack below the margin. Cells that they
-# add, size or move are legalized with every other cell held, and their nets are routed again.
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-report_worst_slack -max -digits 1 > $reports/before_hold.txt
-report_worst_slack -min -digits 1 >> $reports/before_hold.txt
-global_route -start_incremental
-# Slew and capacitance first, with the scan enable free: the functional constraints hold it constant, so no
-# earlier repair saw its tree, but it switches between the modes and sign-off judges it
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $clock_eco_slew_margin -cap_margin $clock_eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-set delay_cells [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
-unset_dont_use $delay_cells
-repair_hold $clock_eco_hold_margin
-set_dont_use $dont_use_cells
-
-# The delay cells that hold repair adds are weak: slew again where they drive long wires, then hold once more
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $clock_eco_slew_margin -cap_margin $clock_eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use $delay_cells
-repair_hold $clock_eco_hold_margin
-set_dont_use $dont_use_cells
-set new_cells {}
-set new_names [dict create]
-set added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name]} {
-        incr added
-    } elseif {[dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
+# add, size or move are legalized with every other cell held, and their nets are routed again. The routes of the
+# new cells can take slack from ends that the repair left alone, so it runs again on the new extraction while any
+# end reads less than the margin less the allowance for those routes.
+for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
+    if {$round > 1} {
+        set worst [get_property [find_timing_paths -path_delay min] slack]
+        if {$worst >= $clock_eco_hold_margin - $clock_eco_route_allowance} break
+        puts $log [format "hold repair round %d: worst hold %.1f ps" $round $worst]
     }
-    lappend new_cells $inst
-    dict set new_names $name 1
-}
-puts $log "slew and hold repair: $added buffers added, [expr {[llength $new_cells] - $added}] cells sized or moved"
-if {[llength $new_cells]} {
-    set held {}
+    set before_cells [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    report_worst_slack -max -digits 1 > $reports/before_hold.txt
+    report_worst_slack -min -digits 1 >> $reports/before_hold.txt
+    global_route -start_incremental
+    # Slew and capacitance first, with the scan enable free: the functional constraints hold it constant, so no
+    # earlier repair saw its tree, but it switches between the modes and sign-off judges it
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $clock_eco_slew_margin -cap_margin $clock_eco_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    set delay_cells [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+    unset_dont_use $delay_cells
+    repair_hold $clock_eco_hold_margin
+    set_dont_use $dont_use_cells
+
+    # The delay cells that hold repair adds are weak: slew again where they drive long wires, then hold once more
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $clock_eco_slew_margin -cap_margin $clock_eco_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use $delay_cells
+    repair_hold $clock_eco_hold_margin
+    set_dont_use $dont_use_cells
+    set new_cells {}
+    set new_names [dict create]
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_cells $name]} {
+            incr added
+        } elseif {[dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        lappend new_cells $inst
+        dict set new_names $name 1
+    }
+    puts $log "slew and hold repair: $added buffers added, [expr {[llength $new_cells] - $added}] cells sized or moved"
+    if {[llength $new_cells]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held { $inst setPlacementStatus PLACED }
+        connect_supplies
+        foreach inst $new_cells {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
         }
     }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    connect_supplies
-    foreach inst $new_cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
+    global_route -end_incremental
+    if {[llength $new_cells]} {
+        lassign [split $signal_layers -] bottom top
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+            -output_drc $reports/drc.rpt -droute_time_limit $router_time_limit
+        set file [open $reports/drc.rpt]
+        puts $log "  detailed route: [regexp -all {violation type} [read $file]] violations"
+        close $file
+        set routed 1
+        extract_both hold
     }
-}
-global_route -end_incremental
-if {[llength $new_cells]} {
-    lassign [split $signal_layers -] bottom top
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -output_drc $reports/drc.rpt -droute_time_limit $router_time_limit
-    set file [open $reports/drc.rpt]
-    puts $log "  detailed route: [regexp -all {violation type} [read $file]] violations"
-    close $file
-    set routed 1
-    extract_both hold
 }
 
 # With nothing changed the router still writes its violation report, on the wiring as it came
