@@ -303,6 +303,57 @@ eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO)/synth/srn.v
 eco: $(ECO)/final/srn.gds $(ECO)/synth/srn.v
 
+# ---------------------------------------------------------------- revision B1
+
+# Revision B1 is revision B's routed database with one more change, made in the metal and via layers alone by
+# rewiring spare cells of the base. Its sources are the copy of $(ECO_B1_SRC) (revision B's patches and its own).
+ECO_B1_RTL = $(sort $(wildcard $(ECO_B1_SRC)/rtl/*.v))
+
+$(ECO_B1)/synth/inputs.sum: $(ECO_B1_SRC)/patched FORCE
+	$(call content_sum,$(ECO_B1_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SS_LIBS))
+
+# The patched RTL synthesized on its own: sign-off proves the layout equal to it
+$(ECO_B1)/synth/srn.v: $(ECO_B1)/synth/inputs.sum
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_B1_RTL)" SYNTH_INCLUDE=$(ECO_B1_SRC)/rtl SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH_CMD) > $(@D)/synth.log 2>&1
+
+$(ECO_B1)/final/inputs.sum: $(ECO)/final/srn.odb FORCE
+	$(call content_sum,flow/eco_revision_b1.tcl flow/spare_eco.tcl $(FLOW_COMMON) $(ECO)/final/srn.odb,$(THREADS))
+
+$(ECO_B1)/final/srn.odb: $(ECO_B1)/final/inputs.sum
+	STAGE=final BUILD=$(ECO_B1) INPUT=$(ECO)/final/srn.odb $(PNR_CMD) -log $(ECO_B1)/final/run.log flow/eco_revision_b1.tcl > /dev/null
+
+$(ECO_B1)/final/srn.def $(ECO_B1)/final/drc.rpt: $(ECO_B1)/final/srn.odb
+
+# The chains are revision B's: the change touches no scan connection
+$(ECO_B1)/final/scan_chains.txt: $(ECO)/final/scan_chains.txt $(ECO_B1)/final/srn.odb
+	cp $< $@
+
+$(ECO_B1)/final/gds.sum: $(ECO_B1)/final/srn.odb FORCE
+	$(call content_sum,$(ECO_B1)/final/srn.def flow/stream.py,)
+
+$(ECO_B1)/final/srn.gds: $(ECO_B1)/final/gds.sum
+	$(STREAM_CMD) -rd input_def=$(ECO_B1)/final/srn.def -rd output_gds=$@ -r flow/stream.py > $(ECO_B1)/final/stream.log 2>&1
+
+.PHONY: eco-b1-synth eco-b1
+eco-b1-synth: $(ECO_B1)/synth/srn.v
+eco-b1: $(ECO_B1)/final/srn.gds $(ECO_B1)/synth/srn.v $(ECO_B1)/final/scan_chains.txt
+
+# ---------------------------------------------------------------- trial of the spare cells
+
+# Revision B's change made again on the base as a metal-only change on spare cells, in a scratch folder
+SPARE_TRIAL := build/spare_trial
+
+$(SPARE_TRIAL)/final/inputs.sum: $(BUILD)/final/srn.odb FORCE
+	$(call content_sum,flow/trial_spares.tcl flow/spare_eco.tcl $(FLOW_COMMON) $(BUILD)/final/srn.odb,$(THREADS))
+
+$(SPARE_TRIAL)/final/srn.odb: $(SPARE_TRIAL)/final/inputs.sum
+	STAGE=final BUILD=$(SPARE_TRIAL) INPUT=$(BUILD)/final/srn.odb $(PNR_CMD) -log $(SPARE_TRIAL)/final/run.log flow/trial_spares.tcl > /dev/null
+
+.PHONY: spare-trial
+spare-trial: $(SPARE_TRIAL)/final/srn.odb
+
 # ---------------------------------------------------------------- housekeeping
 
 .PHONY: clean

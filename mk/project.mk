@@ -24,18 +24,20 @@ mutants:
 early: $(BUILD)/place/srn.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/srn.def --out $(SIGNOFF_OUT)/early
 
-# Both revisions rebuilt to GDS, the base and then the ECO on it, every sign-off check on each, then the
-# project's own checks on the same layouts; the target fails when any of them fails
+# Every revision rebuilt to GDS, the base, then revision B on it and revision B1 on that, every sign-off check on
+# each, then the project's own checks on the same layouts; the target fails when any of them fails
 SIGNOFF_ECO_CONFIG := signoff/srn_eco.toml
+SIGNOFF_B1_CONFIG := signoff/srn_b1.toml
 
 # One whole sign-off at a time, since each holds most of the machine's memory
-signoff: final eco
+signoff: final eco eco-b1
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-b1 || status=1; \
 	exit $$status
 
-.PHONY: signoff-base signoff-eco checks-base checks-eco
+.PHONY: signoff-base signoff-eco signoff-b1 checks-base checks-eco checks-b1
 signoff-base:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record --out $(SIGNOFF_OUT)/srn || status=1; \
@@ -46,6 +48,12 @@ signoff-eco:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record --out $(SIGNOFF_OUT)/srn_eco || status=1; \
 	$(MAKE) checks-eco || status=1; \
+	exit $$status
+
+signoff-b1:
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_B1_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record --out $(SIGNOFF_OUT)/srn_b1 || status=1; \
+	$(MAKE) checks-b1 || status=1; \
 	exit $$status
 
 checks-base: final
@@ -65,6 +73,15 @@ checks-eco: eco
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) eco-bench-sizes || status=1; \
 	$(MAKE) eco-netlist-checks || status=1; \
+	exit $$status
+
+checks-b1: eco-b1
+	status=0; \
+	$(MAKE) b1-frozen || status=1; \
+	$(MAKE) b1-route-check || status=1; \
+	$(MAKE) b1-xcheck || status=1; \
+	$(MAKE) b1-bench-sizes || status=1; \
+	$(MAKE) b1-netlist-checks || status=1; \
 	exit $$status
 
 # Revision B: macros and grid against the base, route check, the patched RTL's own simulations, then
@@ -94,16 +111,48 @@ eco-netlist-checks: $(ECO)/final/srn.odb $(ECO)/synth/srn.v
 	$(MAKE) scan-shift $(ECO_NETLIST_ARGS) || status=1; \
 	exit $$status
 
+# Revision B1: the same checks on its own layout and patched copy, macros and grid against the base
+ECO_B1_NETCHECK := $(ECO_B1)/netcheck
+ECO_B1_NETLIST_ARGS = NETCHECK=$(ECO_B1_NETCHECK) EQ_LAYOUT=$(ECO_B1)/final/srn.odb EQ_RTL="$(ECO_B1_RTL)" \
+    EQ_INCLUDE=$(ECO_B1_SRC)/rtl EQ_SYNTH=$(ECO_B1)/synth/srn.v EQ_HINTS=$(ECO_B1)/synth/stages \
+    SCAN_STITCH_REPORT=$(ECO_B1)/final/scan_chains.txt
+
+.PHONY: b1-frozen b1-route-check b1-xcheck b1-bench-sizes b1-netlist-checks b1-ci
+b1-frozen: $(ECO_B1)/final/srn.odb
+	scripts/check_eco_frozen --start $(BUILD)/final/srn.def --final $(ECO_B1)/final/srn.def
+
+b1-route-check: $(ECO_B1)/final/srn.odb
+	$(MAKE) route-check ROUTE_CHECK_INPUT=$(ECO_B1)/final/srn.odb ROUTE_CHECK_DRC=$(ECO_B1)/final/drc.rpt \
+	    ROUTE_CHECK_BUILD=$(ECO_B1)
+
+b1-xcheck: $(ECO_B1_SRC)/patched
+	cd $(ECO_B1_SRC) && $(CURDIR)/scripts/reset_xcheck $(XCHECK_ARGS)
+
+b1-bench-sizes: $(ECO_B1_SRC)/patched
+	cd $(ECO_B1_SRC) && $(CURDIR)/scripts/bench_sizes
+
+b1-netlist-checks: $(ECO_B1)/final/srn.odb $(ECO_B1)/synth/srn.v $(ECO_B1)/final/scan_chains.txt
+	status=0; \
+	$(MAKE) equivalence $(ECO_B1_NETLIST_ARGS) || status=1; \
+	$(MAKE) scan-shift $(ECO_B1_NETLIST_ARGS) || status=1; \
+	exit $$status
+
 # What continuous integration runs on every landing
 # CI proves and shifts the routed netlist, the flow's last, then makes revision B on it by the ECO
 ci: tools-present mutants xcheck place early final route-check
 	$(MAKE) equivalence scan-shift EQ_LAYOUT=$(BUILD)/final/srn.odb
 	$(MAKE) eco-ci
+	$(MAKE) b1-ci
 
 eco-ci: $(ECO)/final/srn.odb $(ECO_SRC)/patched
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 	$(MAKE) eco-frozen eco-route-check
 	$(MAKE) eco-netlist-checks
+
+b1-ci: $(ECO_B1)/final/srn.odb $(ECO_B1_SRC)/patched
+	$(SIGNOFF) run $(SIGNOFF_B1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/b1_bench
+	$(MAKE) b1-frozen b1-route-check
+	$(MAKE) b1-netlist-checks
 
 # Four-state reset simulation from an unknown state (review finding 7)
 .PHONY: xcheck
