@@ -164,13 +164,13 @@ layout-image: doc/layout.png
 
 # ---------------------------------------------------------------- views
 
-# Hand-off views of one revision's final layout: make views (the base) or make views REVISION=b. Each corner's
+# Hand-off views of one revision's final layout: make views (the base), REVISION=b or REVISION=b1. Each corner's
 # timing model comes from a session of its own, on an SDC without the ports' driving cell. Each mode's SDC is
 # written as the timer resolved it on the layout and its corners' SPEF, then read by a fresh timing session on
 # the views' netlist, which must report nothing.
 REVISION ?= base
 VIEWS := build/views/$(REVISION)
-VIEWS_LAYOUT := $(if $(filter b,$(REVISION)),$(ECO)/final,$(if $(filter base,$(REVISION)),$(BUILD)/final,$(error REVISION is base or b)))
+VIEWS_LAYOUT := $(if $(filter b1,$(REVISION)),build/eco_b1/final,$(if $(filter b,$(REVISION)),$(ECO)/final,$(if $(filter base,$(REVISION)),$(BUILD)/final,$(error REVISION is base, b or b1))))
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 SDC_READ_CMD := sta -no_splash -exit
@@ -210,6 +210,7 @@ views: $(VIEWS)/srn.gds $(VIEWS)/srn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW
 views-all:
 	$(MAKE) views REVISION=base
 	$(MAKE) views REVISION=b
+	$(MAKE) views REVISION=b1
 
 # ---------------------------------------------------------------- entry-state trial
 

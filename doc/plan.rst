@@ -867,9 +867,11 @@ untouched.
 The fill checks have 219 ps of setup slack at SS (run full7), and the new
 logic runs beside the existing checks from the same input registers. The
 longest new path is a mode register through four gates and the inverter
-into the check logic, about 150 ps at SS with the wire to a spare 20 um
-away. Hold is not at risk, since every new path starts at a fill input
-register and passes at least three gates.
+into the check logic, which we estimated at about 150 ps at SS with the
+wire to a spare 20 um away. In run spare1 these five cells took 211 ps and
+the path kept 163.5 ps of slack (runs/eco_revision_b1.rst). Hold is not at
+risk, since every new path starts at a fill input register and passes at
+least two gates: the shortest kept 97.2 ps at FF.
 
 Revision B1 is judged by signoff/srn_b1.toml, whose frozen table starts from
 revision B's final database and keeps the base layers, ports, pins, their
