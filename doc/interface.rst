@@ -361,6 +361,9 @@ SS                  P = 0                                                      #
 CS DS ES FS GS      P = 0                                                      #NP(sel)
 ==================  =========================================================  ===========
 
+The table is that of the base and revision B. Revision B1 adds one CS row,
+given in the section Reserved code segment in IA-32e mode below.
+
 A null SS accepted in 64-bit mode is usable, since 64-bit mode checks
 nothing at translation. For FS and GS in 64-bit mode the base is
 ``{fl_base_hi, base[31:0]}``. Every other base has bits 63:32 clear.
@@ -369,6 +372,72 @@ A fill that faults still writes the entry, marked unusable, and sets it
 ready. The entry then holds the fields unpacked from ``fl_desc`` as given,
 and so does the entry of a null DS, ES, FS or GS. The ROB flushes at the faulting load, so only squashed ops can name
 the entry, and their translations report a fault.
+
+Reserved code segment in IA-32e mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In compatibility and 64-bit mode a code descriptor with both L and D/B set
+is reserved, and a far transfer or return that loads it into CS raises
+#GP with the selector as error code (Intel 64 and IA-32 Architectures
+Software Developer's Manual, Volume 3A, section 5.2.1, Code-Segment
+Descriptor in 64-bit Mode, and Volume 2, the operation of far JMP and
+CALL). The base and revision B accept such a descriptor. Revision B1 adds
+the row below to the CS protection checks, after the null and S = 0 rows
+and before the P = 0 rows.
+
+========  ==================================================  ===========  ===========
+segment   failing condition                                   base and B   B1
+========  ==================================================  ===========  ===========
+CS        ``fl_mode`` 3 or 4, L = 1 and D/B = 1               (no row)     #GP(sel)
+========  ==================================================  ===========  ===========
+
+A not-present CS with L and D/B set therefore gives #GP(sel) instead of
+#NP(sel), and a null CS still gives #GP(0). The entry is written unusable,
+as for any fill that faults, so a translation with ``tp_flat`` and
+``tp_mode64`` clear that names it faults, while a flat or 64-bit
+translation checks nothing, as before. Nothing changes in modes 0 to 2,
+for the other segments, or when only one of L and D/B is set. Like the
+other rows written as #GP it gives #TS when ``fl_task`` is set, but a CS
+load in modes 3 and 4 never comes with ``fl_task``, since IA-32e mode has
+no hardware task switch.
+
+The row covers direct far transfers and returns only. A target reached
+through a call gate or an interrupt gate must have L = 1 and D/B = 0 in
+IA-32e mode, but no fill input marks such a load, so that check stays
+with microcode.
+
+The examples below load readable, non-conforming code (type ``0xB``) with
+base ``0x0040_0000``, limit ``0xF_FFFF``, G set and DPL 0, at CPL 0 with
+``fl_task`` clear. The testbench runs each of them on both fill lanes.
+
+=============  =======  ==========  ===  ===  ===  ===================  ===================
+``fl_mode``    segment  selector    L    D/B  P    base and B           B1
+=============  =======  ==========  ===  ===  ===  ===================  ===================
+4 (64-bit)     CS       ``0x00A8``  1    1    1    none                 #GP(``0x00A8``)
+3 (compat.)    CS       ``0x00A8``  1    1    1    none                 #GP(``0x00A8``)
+4 (64-bit)     CS       ``0x00B0``  1    0    1    none                 none
+4 (64-bit)     CS       ``0x00B0``  0    1    1    none                 none
+3 (compat.)    CS       ``0x00B0``  1    0    1    none                 none
+3 (compat.)    CS       ``0x00B0``  0    1    1    none                 none
+2 (protected)  CS       ``0x00B8``  1    1    1    none                 none
+4 (64-bit)     CS       ``0x00C0``  1    1    0    #NP(``0x00C0``)      #GP(``0x00C0``)
+4 (64-bit)     DS       ``0x00C8``  1    1    1    none                 none
+4 (64-bit)     CS       ``0x0000``  1    1    1    #GP(0)               #GP(0)
+=============  =======  ==========  ===  ===  ===  ===================  ===================
+
+After the faulting mode 3 fill of the second row, translations of the
+entry with offset ``0x1000`` and access size 1 give the results below. In
+every case the linear address is the same in all revisions.
+
+=====  ===========  ==============  =====  ===================  ==========  ======
+port   ``tp_flat``  ``tp_mode64``   asize  linear               base and B  B1
+=====  ===========  ==============  =====  ===================  ==========  ======
+load   0            0               32     ``0x0040_1000``      none        #GP(0)
+load   0            1               64     ``0x1000``           none        none
+load   1            0               32     ``0x1000``           none        none
+store  0            1               64     ``0x1000``           none        none
+store  1            0               32     ``0x1000``           none        none
+=====  ===========  ==============  =====  ===================  ==========  ======
 
 Translation
 -----------
