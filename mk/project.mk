@@ -28,9 +28,10 @@ early: $(BUILD)/place/srn.odb
 SIGNOFF_ECO_CONFIG := signoff/srn_eco.toml
 SIGNOFF_B1_CONFIG := signoff/srn_b1.toml
 
-# The three run side by side: each whole sign-off at four jobs holds about 12 GB, so they fit a 48 GB machine
+# Two run side by side, the third when one ends. Three at four jobs each ran a 48 GB machine out of memory
+# (run dry1), since a whole sign-off holds about 10 GB in its own process beside its tools.
 signoff: final eco eco-b1
-	$(MAKE) -k -j 3 signoff-base signoff-eco signoff-b1
+	$(MAKE) -k -j 2 signoff-base signoff-b1 signoff-eco
 
 .PHONY: signoff-base signoff-eco signoff-b1 checks-base checks-eco checks-b1
 signoff-base:
