@@ -13,7 +13,7 @@ are in the Harriero-SRN design plan, section Floorplan.
 Revisions
 ---------
 
-Two revisions are delivered. The base is first silicon. Revision B, the
+Three revisions are delivered. The base is first silicon. Revision B, the
 next stepping, is the base's routed database with one change made by ECO:
 for expand-down data segments with D/B clear, every port's limit check
 takes 64 KiB as the upper bound instead of 4 GiB (Harriero-SRN interface
@@ -27,6 +27,15 @@ AO31 that ORs the new term into ``result_limit``. Each ``check_db`` sits
 right after ``check_above_4g`` in that register's scan chain, so four chains
 are longer in revision B (see Scan).
 
+Revision B1 is revision B's routed database with one more change, made in
+the metal and via layers alone: in compatibility and 64-bit mode a CS load
+of a code descriptor with both L and D/B set faults with #GP (interface
+specification, section Reserved code segment in IA-32e mode). It takes 16
+spare cells of the base's two fill groups (see Spare cells) and adds,
+moves, resizes or removes no cell, so its masks differ from revision B's
+in the metal and via layers only. Its pins, outline, clock tree, grid and
+scan chains are revision B's.
+
 Release 1.1 is commit 58a234b: sign-off's release runs passed on both
 revisions from a clean clone of it (run rel11), and ``make views-all`` on
 that commit builds the views described below for each. Its layouts are
@@ -37,9 +46,10 @@ Views
 -----
 
 The Makefile builds the views that chip integration needs, one revision at
-a time: ``make views`` for the base and ``make views REVISION=b`` for
-revision B (``make views-all`` builds both). Each set lands in
-build/views/base/ or build/views/b/.
+a time: ``make views`` for the base, ``make views REVISION=b`` for revision
+B and ``make views REVISION=b1`` for revision B1 (``make views-all`` builds
+all three). Each set lands in build/views/base/, build/views/b/ or
+build/views/b1/.
 
 ===============  ========================================================  ====================
 view             contents                                                  file
@@ -57,8 +67,9 @@ Each corner's timing model is written in a session that loads that corner
 alone, from an SDC without the ports' driving cell (model_sdc/), because a
 session with several corners gives the fast model the slow clock-to-output,
 and a driving cell on the clock port would be counted into every arc. The
-routed databases are build/flow/final/srn.odb (base) and
-build/eco/final/srn.odb (revision B), each with its DEF beside it.
+routed databases are build/flow/final/srn.odb (base),
+build/eco/final/srn.odb (revision B) and build/eco_b1/final/srn.odb
+(revision B1), each with its DEF beside it.
 
 The constraints in constraints/ count the port budgets from the mean clock
 arrival at the registers, and they find that arrival in the layout with
@@ -170,11 +181,13 @@ the input inverted once per flop in the chain. The pattern generator
 therefore needs each chain's length and order. The lengths come from the
 scan-stitch stage of ``make place`` for the base and from the ECO
 (build/eco/final/scan_chains.txt) for revision B, and the order is the one
-in the final netlist, which ``make scan-shift`` traces. At 192 entries the base's chains hold 666 or 667 flops,
-and the four chains of 667 (3, 7, 11 and 15) invert. Revision B puts each
-port's ``check_db`` into the chain of that port's ``check_above_4g``, so
-chains 4 and 9 are one flop longer, chain 7 two and chain 8 three (667,
-669, 669 and 667 flops), and the odd chains are 3, 4, 9, 11 and 15.
+in the final netlist, which ``make scan-shift`` traces. At 192 entries the
+base's chains hold 669 or 670 flops, the 49 spare flops among them, and the
+eleven chains of 669 invert, while the five of 670 (3, 6, 9, 12 and 15) do
+not. Revision B puts each port's ``check_db`` into the chain of that port's
+``check_above_4g``, so chains 4 and 9 are one flop longer, chain 7 two and
+chain 8 three (670, 671, 671 and 672 flops), and chains 0 to 2, 5, 7, 9,
+10, 11, 13 and 14 invert. Revision B1 changes no chain.
 
 Spare cells
 -----------

@@ -228,8 +228,10 @@ Scan is full scan with 16 chains on ``scan_in[15:0]`` and
 After the floorplan all flops are swapped to the kit's scan flops. These
 have only a QN output, and the data is inverted at each flop of a chain.
 The chains are stitched by location after the first global placement. The
-placed block at 192 entries has 10,660 scan flops in twelve chains of 666
-and four of 667 (runs/scan_shift.rst).
+placed block at 192 entries had 10,660 scan flops in twelve chains of 666
+and four of 667 (runs/scan_shift.rst). With the 49 spare flops (section
+Spare cells) it has 10,709, in eleven chains of 669 and five of 670 (run
+spare1).
 
 Once the clock tree is built, each chain is put in clock-leaf order, so that
 neighbours share a leaf and a scan-in hold check sees no skew. A chain keeps

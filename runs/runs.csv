@@ -58,3 +58,8 @@ full7_signoff_eco,signoff,44.1,0,6.7,0,0,,4fc280e,same make signoff: srn_eco SIG
 rel11_release,signoff,44.3,0,6.7,0,0,,58a234b,release 1.1: signoff --release on srn from a clean clone (72 min): SIGNOFF PASS (29 passed incl. record); every figure equal to full7's; runs/release_1_1.rst
 rel11_release_eco,signoff,44.1,0,6.7,0,0,,58a234b,release 1.1: signoff --release on srn_eco from the same clone (72 min): SIGNOFF PASS (30 passed incl. frozen and record); eco_instances 70; runs/release_1_1.rst
 ci12,ci,,,,,,,d08a098,CI dry run (.ci/run) from a clean clone of the release 1.1 record commit: PASS in 32 min
+spare1,final,55.4,0,8.0,,0,,786a604,working build with the spare-cell stage: 49 groups and 1323 spare cells (1.69%); flow's own extraction; clock ECO hold in two rounds (5.4 then 8.0 ps); runs/spare_cells.rst
+spare1_eco_b,final,,,,,0,,786a604,revision B by its unchanged ECO script on spare1's base: 70 added 0 moved; result_limit worst +51.4 ps at SS (port 2)
+spare1_trial,final,54.1,,26.6,,0,,786a604,revision B's change made again from port spares alone: 105 spares; no cell changed; frozen PASS (base_layers and clock_tree 0 changes); nets_rerouted 306; runs/spare_trial.rst
+spare1_b1,final,163.5,,97.2,,0,,786a604,revision B1 by metal-only ECO: 16 spares; no cell changed; frozen PASS; nets_rerouted 37; proved equal to the patched RTL in 54 s; slacks through the new logic; runs/eco_revision_b1.rst
+dry1,signoff,,,,,,,786a604,three whole sign-offs side by side at four jobs: revision B1's was killed by the kernel for want of memory; the others stopped by hand after structure placement crossings equiv lvs grid passed
