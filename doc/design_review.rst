@@ -439,3 +439,30 @@ the plan.
        used; the repair and rerouting rules as the requirements give
        them.
      - runs/check_floorplan_fail.rst
+
+A fault found after the review, by a later run, is recorded the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 25 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 11
+     - Each spare flop sat behind a spare clock gate with its enable tied
+       high. The timer takes the gate's clock arc as disabled by that
+       constant, so the flop launched nothing, and the next flop's scan
+       input (or the chain's scan output) was an unconstrained endpoint,
+       49 of them in the read-back of run full8's hand-off SDC.
+     - major
+     - The clock gates are gone. Each spare flop takes ``clk`` before the
+       tree is built and lands on an ungated register leaf, and a second
+       AO22 in each group serves a taken flop's load enable. A leaf buffer
+       of each flop's own was tried and dropped, since the 49 one-flop
+       leaves spread the ungated registers' arrivals to 72.4 ps (run
+       spare2).
+     - The hand-off SDC read-back (``make views``) and sign-off's
+       constrained check, runs/spare_cells.rst

@@ -195,9 +195,9 @@ Spare cells
 The base carries 49 groups of spare cells for fixes that must be made in
 the metal and via layers alone. Every group holds the same 27 cells:
 three INVx1, a BUFx2, two each of NAND2x1, NOR2x1, NAND3x1 and NOR3x1, one
-each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO22x1, AO21x1, AO32x1,
-AND2x2, OR2x2, XOR2x1 and XNOR2x1, an SDFHx1 with its own ICGx1, a TIELOx1
-and a TIEHIx1. The gates of the port groups are SLVT, all others RVT.
+each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO21x1, AO32x1, AND2x2, OR2x2,
+XOR2x1 and XNOR2x1, two AO22x1, an SDFHx1, a TIELOx1 and a TIEHIx1. The
+gates of the port groups are SLVT, all others RVT.
 
 ==============  ======  =====================================================
 region          groups  where
@@ -213,23 +213,23 @@ region          groups  where
 ==============  ======  =====================================================
 
 Instances are named ``spare_<region>_<group>_<kind>_<n>`` (for example
-``spare_port3_1_nand3_0``), and the group's flop, clock gate and ties are
-``..._flop``, ``..._clock_gate``, ``..._tie_low`` and ``..._tie_high``. A
-query on the prefix ``spare_`` finds them all. Gate inputs sit on the net
-``spare_<region>_<group>_low`` and gate outputs are open. The flop's D and
-the clock gate's enable sit on ``spare_<region>_<group>_high``, the clock
-gate takes ``clk`` from the tree and ``scan_en`` as its test enable, and the
-flop is in a scan chain like any other. A gate is free while all its
-inputs are on the low tie and its output is open, and a flop is free while
-its D and its clock gate's enable are on the high tie. The tie nets are
-marked do-not-touch, so a script clears the mark before it moves a pin.
+``spare_port3_1_nand3_0``), and the group's flop and ties are
+``..._flop``, ``..._tie_low`` and ``..._tie_high``. A query on the prefix
+``spare_`` finds them all. Gate inputs sit on the net
+``spare_<region>_<group>_low`` and gate outputs are open. The flop's D sits
+on ``spare_<region>_<group>_high``, its clock comes from a leaf of the
+ungated registers (never from behind a clock gate), and it is in a scan
+chain like any other flop. A gate is free while all
+its inputs are on the low tie and its output is open, and a flop is free
+while its D is on the high tie. The tie nets are marked do-not-touch, so a
+script clears the mark before it moves a pin.
 
 A metal-only change may move the pins of spare cells from their ties to
 signals, give their outputs new nets, move loads of existing nets onto
 those outputs, and route the changed nets again. It must not add, remove,
 move, resize or rename a cell, change the filler, or touch the clock
-tree, the grid or the pins. A taken flop gets its load enable by moving its
-clock gate's enable from the tie to that signal. Revision B1 is made this
+tree, the grid or the pins. A taken flop gets its load enable from an AO22
+and two inverters (D = enable ? data : Q). Revision B1 is made this
 way (flow/eco_revision_b1.tcl, with the shared steps in
 flow/spare_eco.tcl).
 

@@ -705,13 +705,13 @@ BUFx2                                  1      a long new net
 NAND2x1, NOR2x1                        2 + 2  simple logic and wide ANDs and ORs
 NAND3x1, NOR3x1                        2 + 2
 AOI21x1, AOI22x1, OAI21x1, OAI22x1     4      one of each
-AO22x1                                 1      a 2-input mux with an inverter
+AO22x1                                 2      a 2-input mux with an inverter, or the
+                                              flop's load enable
 AO21x1, AO32x1, AND2x2, OR2x2          4      the commonest gates of the regions
 XOR2x1, XNOR2x1                        2      compares and parity
-SDFHx1                                 1      a register, on the group's clock gate
-ICGx1                                  1      the flop's clock gate
-TIELOx1, TIEHIx1                       2      ties, low for the gates, high for the flop
-                                              and the clock gate's enable
+SDFHx1                                 1      a register, on a clock leaf of its own
+TIELOx1, TIEHIx1                       2      ties, low for the gates, high for the
+                                              flop
 =====================================  =====  =========================================
 
 The gates of the port groups are SLVT, because they serve the translation
@@ -780,20 +780,28 @@ TIELO and the outputs are left open. The two tie nets are marked
 do-not-touch, since repair would otherwise give every tied pin a tie cell of
 its own (1,428 more cells in a first try).
 
-Each group's flop takes the ungated clock through the group's own clock
-gate, whose enable is tied high and whose test enable is ``scan_en``. A
-gate tied off would leave the flop without a clock in functional mode,
-which the timer reports as an unclocked register. Its D is tied to the
-TIEHI, its scan pins are connected, and the stitch puts it into a chain
-like any other flop, which keeps the chains' balance, ports and pins. A fix
-that takes the flop gives it the enable it needs by moving the clock gate's
-enable from the tie to a signal, so the clock tree is never touched. The
-flop is on a leaf of its own, so it never lands behind another register
-group's clock gate.
+Each group's flop takes ``clk`` before the tree is built, so the tree puts
+it on one of the leaves of the ungated registers, never behind another
+register group's clock gate, and no pin of the tree moves when a fix takes
+it. Its D is tied to the TIEHI, its scan pins are connected, and the stitch
+puts it into a chain like any other flop, which keeps the chains' balance,
+ports and pins. A fix that takes the flop gives it the load enable it needs
+with the group's second AO22 and two inverters (D = enable ? data : Q).
+
+The requirements ask for a leaf of the flops' own, and two forms of it
+failed. A spare clock gate with its enable tied low left the flop without a
+clock in the functional mode. Tied high, the timer took the gate's clock arc
+as disabled by the constant on its enable, so the next flop of the chain
+and three scan outputs were unconstrained (49 endpoints in the read-back of
+the hand-off SDC of run full8). A leaf buffer for each flop, fed like a
+macro's from an ungated net, was then tried in run spare2: the 49
+one-flop leaves landed 30 to 130 ps early at global route, the clock ECO
+left the ungated registers spread over 72.4 ps against 23.8 ps before, and
+setup fell by 13 ps. The flops therefore share the ungated register leaves,
+which keeps them clear of every clock gate, the purpose of the rule.
 
 A gate is free when all its inputs are on its group's TIELO and its output
-is open. A flop is free when its D is on the TIEHI and its clock gate's
-enable is too.
+is open. A flop is free when its D is on the TIEHI.
 
 The CI floorplan check holds the count of groups per region and of cells
 per kind in each group, that they are fixed, tied and open as above, that
@@ -808,8 +816,9 @@ Trial of revision B as a metal-only change
 To show that the spares serve, revision B's change is also made in a
 scratch run as a metal-only change on the new base, with each of its cells
 taken by a free spare of the port's two groups: the bank mux by an AO22 and
-an INV, ``check_db`` by the spare flop with its clock gate's enable moved
-to the enable of the port's check registers, the 16-input AND by four
+an INV, ``check_db`` by the spare flop with an AO22 and two INV that load
+it where the enable of the port's check registers is high, the 16-input
+AND by four
 NAND3, two NAND2, two NOR3 and an AND2, the NOR3 by a NOR3, and the OR
 into ``result_limit`` by the AO32 with one input moved to the TIEHI. The
 record gives the frozen check's ``base_layers`` and ``clock_tree`` results

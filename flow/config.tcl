@@ -227,14 +227,13 @@ set logic_power_estimate 0.0274
 # Scan
 set scan_chains 16
 
-# Spare cells: the gates of one group (cell and count), its flop, clock gate and ties, and the width of rows
+# Spare cells: the gates of one group (cell and count), its flop and ties, and the width of rows
 # that a group is packed into (um). Each port's two groups sit at the register that ends its limit check, each
 # fill lane's group at its result and write registers, and the west units get groups until each of their
 # registers lies within the unit's reach (um, Manhattan) of one.
 set spare_gates {INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND3x1 2 NOR3x1 2 AOI21x1 1 AOI22x1 1 OAI21x1 1 OAI22x1 1
-    AO22x1 1 AO21x1 1 AO32x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1}
+    AO22x1 2 AO21x1 1 AO32x1 1 AND2x2 1 OR2x2 1 XOR2x1 1 XNOR2x1 1}
 set spare_flop SDFHx1_ASAP7_75t_R
-set spare_clock_gate ICGx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_group_width 3.5

@@ -71,18 +71,12 @@ proc wire_spare {inst inputs output_name} {
     return $output
 }
 
-# Free spare flops: D on the group's high tie and the flop's clock gate enabled by it
+# Free spare flops: D on the group's high tie
 proc free_flops {group} {
-    set free {}
     set flop [$::block findInst ${group}_flop]
-    set gate [$::block findInst ${group}_clock_gate]
-    if {$flop eq "NULL" || $gate eq "NULL"} { return {} }
-    set high ${group}_high
-    if {[[$flop findITerm D] getNet] ne "NULL" && [[[$flop findITerm D] getNet] getName] eq $high
-        && [[$gate findITerm ENA] getNet] ne "NULL" && [[[$gate findITerm ENA] getNet] getName] eq $high} {
-        lappend free $flop
-    }
-    return $free
+    if {$flop eq "NULL" || [[$flop findITerm D] getNet] eq "NULL"} { return {} }
+    if {[[[$flop findITerm D] getNet] getName] ne "${group}_high"} { return {} }
+    return [list $flop]
 }
 
 # Moves one pin of a spare from its tie to a signal

@@ -90,13 +90,12 @@ proc free_site {row x width} {
     return ""
 }
 
-# Cells of one group: gates, then the flop, its clock gate and the ties
+# Cells of one group: the flop, the gates and the ties
 proc group_cells {vt} {
-    set cells {}
+    set cells [list [list $::spare_flop flop]]
     foreach {cell count} $::spare_gates {
         for {set i 0} {$i < $count} {incr i} { lappend cells [list ${cell}_ASAP7_75t_$vt [string tolower [regsub {x\d+$} $cell {}]]_$i] }
     }
-    lappend cells [list $::spare_flop flop] [list $::spare_clock_gate clock_gate]
     lappend cells [list $::spare_tie_low tie_low] [list $::spare_tie_high tie_high]
     return $cells
 }
@@ -153,27 +152,22 @@ proc place_group {region index x y vt {first_row ""}} {
         }
     }
 
-    # Ties: every gate input low, the flop's D and its clock gate's enable high
+    # Ties: every gate input low, the flop's D high. The flop takes clk, so the tree puts it on an ungated leaf, and
+    # the stitch connects its SI.
     set low [odb::dbNet_create $block ${name}_low]
     set high [odb::dbNet_create $block ${name}_high]
-    set gated [odb::dbNet_create $block ${name}_clock]
     [[dict get $insts tie_low] findITerm L] connect $low
     [[dict get $insts tie_high] findITerm H] connect $high
     dict for {kind inst} $insts {
-        if {$kind in {flop clock_gate tie_low tie_high}} continue
+        if {$kind in {flop tie_low tie_high}} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { $iterm connect $low }
         }
     }
-    set gate [dict get $insts clock_gate]
-    [$gate findITerm ENA] connect $high
-    [$gate findITerm SE] connect $::scan_enable
-    [$gate findITerm CLK] connect $::clock_net
-    [$gate findITerm GCLK] connect $gated
     set flop [dict get $insts flop]
     [$flop findITerm D] connect $high
     [$flop findITerm SE] connect $::scan_enable
-    [$flop findITerm CLK] connect $gated
+    [$flop findITerm CLK] connect $::clock_net
 
     # Repair gives each load of a tie its own tie cell unless the net is held. The stitch connects the flop's SI.
     $low setDoNotTouch 1

@@ -1,7 +1,7 @@
 # Trial of the spare cells: revision B's change made again on the base, as a metal-only change that takes every
 # cell from the port's two spare groups. Per port:
-#   read_db = bank ? db_bank1 : db_bank0 (AO22 and INV), registered by the spare flop, whose clock gate takes the
-#   enable of the port's check registers
+#   read_db = bank ? db_bank1 : db_bank0 (AO22 and INV), registered by the spare flop, which loads it where the
+#   port's check registers are enabled (AO22 and two INV)
 #   end_low = &check_end_n[31:16] (four NAND3, two NAND2, two NOR3, AND2)
 #   result_limit.D = base term | (~(checked_n | type2_n | end_low) & type3_n & db_n) (NOR3, AO32 with B2 high)
 source [file join [file dirname [info script]] config.tcl]
@@ -70,15 +70,19 @@ foreach port $ports {
         set free [free_flops $group]
         if {[llength $free]} {
             set flop [lindex $free 0]
-            set gate [$block findInst ${group}_clock_gate]
             break
         }
     }
     if {$flop eq ""} { error "port $port: no free spare flop" }
-    retie $flop D $read_db
-    retie $gate ENA [gate_enable $port_cell($port,check_above_4g)]
-    lappend used $flop $gate
+
+    # The flop is on a leaf of its own and ungated, so it loads only where the check registers' gate is enabled
+    set enable [gate_enable $port_cell($port,check_above_4g)]
     set db_n [net_of $flop QN]
+    set db [wire_spare [take_spare $groups inv $point] [list A $db_n] ${prefix}_db]
+    set enable_n [wire_spare [take_spare $groups inv $point] [list A $enable] ${prefix}_enable_n]
+    set next [wire_spare [take_spare $groups ao22 $point] [list A1 $enable A2 $read_db B1 $enable_n B2 $db] ${prefix}_db_next]
+    retie $flop D $next
+    lappend used $flop
     lappend touched_nets $db_n
 
     # No bit of check_end[31:16] set

@@ -90,18 +90,19 @@ The spare-cell section of the check counts each region's groups and each
 group's cells by kind, and holds that the spares are fixed, tied and open,
 that every register of a west unit lies within its reach of a group and
 that each port's groups lie within 10 um of its ``result_limit``. It
-passed on the placed database of run spare1. On a copy of that database
+passed on the placed database of run spare3. On a copy of that database
 with the configuration group's 27 cells removed and one NAND3 of port 3's
-second group moved off its site and unfixed, it exited with 1 and 26
+second group moved off its site and unfixed, it exited with 1 and 25
 misses, among them::
 
   MISS chain 15 does not reach scan_out[15]
   MISS chains hold 10392 of 10708 scan flops
   MISS spare spare_port3_1_nand3_0 is not fixed
-  MISS spare group config_0 has 0 of kind ao32, 1 planned
+  MISS spare group config_0 has 0 of kind ao22, 2 planned
   MISS spare group config_0 has 0 of kind flop, 1 planned
-  MISS a config register lies 34.563 um from the nearest spare group, reach 34.000 um
-  FAIL: 26 misses
+  MISS a config register lies 34.234 um from the nearest spare group, reach 34.000 um
+  FAIL: 25 misses
 
 The chain misses come from the removed flop, whose neighbours lost their
-link.
+link. The same copy made of spare1's database, whose groups still held a
+clock gate, failed with 26 misses.

@@ -173,14 +173,13 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 }
 if {$misses == $misses_before_chains} { pass "scan: $scan_flops flops in [llength $lengths] chains of $lengths" }
 
-# Spare cells: groups by region, cells by kind, fixed, inputs tied, gate outputs open, the flop on its group's
-# clock gate
+# Spare cells: groups by region, cells by kind, fixed, inputs tied, gate outputs open, the flop on clk
 set spare_groups {port0 2 port1 2 port2 2 port3 2 port4 2 port5 2 port6 2 fill0 1 fill1 1 entry_state 24
     free_list 7 rename 1 config 1}
 set misses_before $misses
 set kinds {}
 foreach {cell count} $spare_gates { dict set kinds [string tolower [regsub {x\d+$} $cell {}]] $count }
-foreach kind {flop clock_gate tie_low tie_high} { dict set kinds $kind 1 }
+foreach kind {flop tie_low tie_high} { dict set kinds $kind 1 }
 set found {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -198,26 +197,19 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { miss "spare $name is not fixed" }
     set low [$block findNet spare_${region}_${group}_low]
     set high [$block findNet spare_${region}_${group}_high]
-    set clock [$block findNet spare_${region}_${group}_clock]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $kind ni {flop clock_gate}} {
+        if {[$iterm isInputSignal] && $kind ne "flop"} {
             if {$net ne $low} { miss "spare $name/$pin is not tied low" }
-        } elseif {[$iterm isOutputSignal] && $kind ni {flop clock_gate tie_low tie_high}} {
+        } elseif {[$iterm isOutputSignal] && $kind ni {flop tie_low tie_high}} {
             if {$net ne "NULL"} { miss "spare $name/$pin drives [$net getName]" }
         }
     }
     if {$kind eq "flop"} {
         if {[[$inst findITerm D] getNet] ne $high} { miss "spare $name/D is not tied high" }
-        if {[[$inst findITerm CLK] getNet] ne $clock} { miss "spare $name/CLK is not on its group's clock gate" }
-    }
-    if {$kind eq "clock_gate"} {
-        if {[[$inst findITerm ENA] getNet] ne $high} { miss "spare $name/ENA is not tied high" }
-        if {[[$inst findITerm GCLK] getNet] ne $clock} { miss "spare $name/GCLK does not drive its group's clock" }
-        if {[[$inst findITerm CLK] getNet] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} {
-            miss "spare $name has an open clock or test enable"
-        }
+        if {[[$inst findITerm CLK] getNet] ne [[$block findBTerm clk] getNet]} { miss "spare $name/CLK is not on clk" }
+        if {[[$inst findITerm SE] getNet] eq "NULL"} { miss "spare $name has an open scan enable" }
     }
 }
 set total 0
@@ -234,7 +226,7 @@ dict for {region groups} $spare_groups {
 # reach of its result_limit register (Manhattan, group centres)
 set sums {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_.+_\d+)_(clock_gate|flop|tie_low|tie_high|[a-z0-9]+_\d+)$} [$inst getName] -> group]} continue
+    if {![regexp {^(spare_.+_\d+)_(flop|tie_low|tie_high|[a-z0-9]+_\d+)$} [$inst getName] -> group]} continue
     set box [$inst getBBox]
     dict lappend sums $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
