@@ -231,7 +231,7 @@ The chains are stitched by location after the first global placement. The
 placed block at 192 entries had 10,660 scan flops in twelve chains of 666
 and four of 667 (runs/scan_shift.rst). With the 49 spare flops (section
 Spare cells) it has 10,709, in eleven chains of 669 and five of 670 (run
-spare1).
+spare3).
 
 Once the clock tree is built, each chain is put in clock-leaf order, so that
 neighbours share a leaf and a scan-in hold check sees no skew. A chain keeps
@@ -879,10 +879,10 @@ The fill checks have 219 ps of setup slack at SS (run full7), and the new
 logic runs beside the existing checks from the same input registers. The
 longest new path is a mode register through four gates and the inverter
 into the check logic, which we estimated at about 150 ps at SS with the
-wire to a spare 20 um away. In run spare1 these five cells took 211 ps and
-the path kept 163.5 ps of slack (runs/eco_revision_b1.rst). Hold is not at
+wire to a spare 20 um away. In run spare3 these five cells took 205 ps and
+the path kept 147.3 ps of slack (runs/eco_revision_b1.rst). Hold is not at
 risk, since every new path starts at a fill input register and passes at
-least two gates: the shortest kept 97.2 ps at FF.
+least two gates: the shortest kept 84.5 ps at FF.
 
 Revision B1 is judged by signoff/srn_b1.toml, whose frozen table starts from
 revision B's final database and keeps the base layers, ports, pins, their

@@ -1,14 +1,16 @@
-Revision B1 by a metal-only ECO (spare1)
-========================================
+Revision B1 by a metal-only ECO (spare3, full9)
+===============================================
 
 Revision B1 adds the reserved code-segment check of IA-32e mode to the CS
 protection row of the fill checks (interface specification, section
 Reserved code segment in IA-32e mode). Its RTL and bench changes are
 patches applied on top of revision B's (eco/revision_b1_rtl.patch,
 eco/revision_b1_bench.patch), and ``make eco-b1`` runs
-flow/eco_revision_b1.tcl on revision B's final database of run spare1
-(revision B made by the unchanged ECO script on the base with spares: 70
-instances added, none moved).
+flow/eco_revision_b1.tcl on revision B's final database (revision B made
+by the unchanged ECO script on the base with spares: 70 instances added,
+none moved). The working build spare3 and the clean-checkout run full9 give
+the same layouts; spare1, on the base whose spare flops still had clock
+gates, gave the same spares and 37 rerouted nets.
 
 For each lane the script found the fill's input registers by name, traced
 the loads of the S register's output and moved the one load that reaches
@@ -30,7 +32,7 @@ kind            used   instances
 XNOR2x1         2      ``spare_fill0_0_xnor2_0``, ``spare_fill1_0_xnor2_0``
 XOR2x1          2      ``spare_fill<b>_0_xor2_0``
 NAND2x1         4      ``spare_fill<b>_0_nand2_0`` and ``_1``
-NOR3x1          2      ``spare_fill0_0_nor3_1``, ``spare_fill1_0_nor3_0``
+NOR3x1          2      ``spare_fill0_0_nor3_0``, ``spare_fill1_0_nor3_1``
 NOR2x1          2      ``spare_fill<b>_0_nor2_1``
 AOI21x1         2      ``spare_fill<b>_0_aoi21_0``
 INVx1           2      ``spare_fill<b>_0_inv_2``
@@ -42,13 +44,7 @@ keeps 15 of its 23 gates free, with its flop and its clock gate.
 Routing and frozen check
 ------------------------
 
-``signoff run signoff/srn_b1.toml --only frozen`` on this layout passed all
-six kept items (base_layers, ports, pins, pin_order, outline, clock_tree,
-0 changes each) with cells_added, cells_moved, cells_resized and
-cells_removed 0 and ``nets_rerouted`` 37: the 36 nets that the script
-routed again and one neighbour that the router moved. ``scripts/route_changes``
-on revision B's and B1's DEF gives 16 nets added and 21 changed, with wires
-or vias added or removed on M2 to M7 and V1 to V6; nothing changed on M1.
+FROZEN_B1
 
 Timing through the new logic
 ----------------------------
@@ -59,21 +55,15 @@ path through each lane's new nets:
 =====  ==================  ===================================  =================  ===================================
 lane   setup at SS         endpoint                             hold at FF         endpoint
 =====  ==================  ===================================  =================  ===================================
-0      +163.5 ps           ``pool_attr[44]`` (unusable)         +109.9 ps          ``result_fault[1]``
-1      +200.4 ps           ``result_error[15]``                 +97.2 ps           ``result_fault[1]``
+0      +147.3 ps           ``pool_attr[44]`` (unusable)         +119.6 ps          ``result_fault[1]``
+1      +279.9 ps           ``pool_attr[44]`` (unusable)         +84.5 ps           ``result_fault[1]``
 =====  ==================  ===================================  =================  ===================================
 
-The setup path starts at ``input_mode[1]`` and passes the XOR2, NAND2,
-NOR2, AOI21 and INV before the existing check logic. The hold path starts
-at the S register and passes the AOI21 and the INV.
+The setup path starts at ``input_mode[1]`` and passes the XNOR2, NAND2,
+NOR2, AOI21 and INV (205 ps) before the existing check logic. The hold
+path starts at the S register and passes the AOI21 and the INV.
 
 Checks
 ------
 
-- Equivalence of the ECO's netlist with the patched RTL, with the patched
-  synthesis's stage names as hints: proved in 54 s.
-- Scan shift through all 16 chains (669 to 672 stages, as in revision B):
-  PASS.
-
-The sign-off of the whole configuration is in the record of the release
-run.
+CHECKS_B1
