@@ -36,11 +36,14 @@ moves, resizes or removes no cell, so its masks differ from revision B's
 in the metal and via layers only. Its pins, outline, clock tree, grid and
 scan chains are revision B's.
 
-Release 1.1 is commit 58a234b: sign-off's release runs passed on both
-revisions from a clean clone of it (run rel11), and ``make views-all`` on
-that commit builds the views described below for each. Its layouts are
-byte for byte those of run full7, whose figures this document gives. The
-previous release, 1.0, is commit 117fbbf (run rel10).
+Release 1.2, with the spare cells and revision B1, is not released yet.
+Its candidate is commit 4a2b2a5: ``make signoff`` from a clean clone of it
+passed sign-off on the three revisions (run full9), the release runs have
+not been run, and hold at FF is under the block's 6 ps margin (see the
+README). Release 1.1 is commit 58a234b (base and revision B without
+spares, run rel11), and release 1.0 is commit 117fbbf (run rel10). Figures
+in this document are release 1.1's (run full7) unless a later run is
+named.
 
 Views
 -----
@@ -167,6 +170,14 @@ The clock pin's minimum period grows by 14.9 ps at SS (899.0 to 913.9 ps),
 since the limit-check path into ``result_limit`` now passes one more gate.
 In release 1.0 the same figures were 1.4 and 0.7 ps and 17.6 ps. Revision B adds 70
 instances and moves none (runs/eco_revision_b.rst).
+
+Revision B1 keeps revision B's LEF view byte for byte. On the layouts of
+run spare3 the largest difference of any table entry between revision B's
+and B1's Liberty views is 11.4 ps at SS and 4.4 ps at FF, both in the setup
+constraint of ``fl_desc[59]``, a fill input whose register sits beside the
+rewired spares; between the base and revision B the same measure reads 8.7
+and 3.4 ps (``fl_base_hi[11]``). This measure takes every entry of every
+table, so it is not comparable with the release 1.1 figures above.
 
 Scan
 ----

@@ -60,6 +60,12 @@ rel11_release_eco,signoff,44.1,0,6.7,0,0,,58a234b,release 1.1: signoff --release
 ci12,ci,,,,,,,d08a098,CI dry run (.ci/run) from a clean clone of the release 1.1 record commit: PASS in 32 min
 spare1,final,55.4,0,8.0,,0,,786a604,working build with the spare-cell stage: 49 groups and 1323 spare cells (1.69%); flow's own extraction; clock ECO hold in two rounds (5.4 then 8.0 ps); runs/spare_cells.rst
 spare1_eco_b,final,,,,,0,,786a604,revision B by its unchanged ECO script on spare1's base: 70 added 0 moved; result_limit worst +51.4 ps at SS (port 2)
-spare1_trial,final,54.1,,26.6,,0,,786a604,revision B's change made again from port spares alone: 105 spares; no cell changed; frozen PASS (base_layers and clock_tree 0 changes); nets_rerouted 306; runs/spare_trial.rst
+spare1_trial,final,54.1,,26.6,,0,,786a604,spare1 base (flops on tied clock gates): revision B's change made again from port spares alone: 105 spares; no cell changed; frozen PASS (base_layers and clock_tree 0 changes); nets_rerouted 306; runs/spare_trial.rst
 spare1_b1,final,163.5,,97.2,,0,,786a604,revision B1 by metal-only ECO: 16 spares; no cell changed; frozen PASS; nets_rerouted 37; proved equal to the patched RTL in 54 s; slacks through the new logic; runs/eco_revision_b1.rst
 dry1,signoff,,,,,,,786a604,three whole sign-offs side by side at four jobs: revision B1's was killed by the kernel for want of memory; the others stopped by hand after structure placement crossings equiv lvs grid passed
+full8,signoff,,,,,,,d0a961c,make signoff from a clean clone on spare1's layouts (base and B1 side by side): stopped after 21 checks passed on both, since the views' SDC read-back found 49 scan endpoints unconstrained behind the spare clock gates
+spare2,final,42.5,0,8.0,,0,,uncommitted,spare flops on leaf buffers of their own: ungated arrivals spread 72.4 ps after the clock ECO; dropped
+spare3,final,53.7,0,8.0,,0,,4a2b2a5,spare flops on ungated register leaves, no clock gates: spread 23.7 ps; views' SDC reads cleanly; runs/spare_cells.rst
+spare3_trial,final,37.8,,26.5,,0,,4a2b2a5,revision B's change from port spares alone: 119 spares; no cell changed; frozen PASS (base_layers and clock_tree 0 changes); nets_rerouted 321; runs/spare_trial.rst
+spare3_b1,final,147.3,,84.5,,0,,4a2b2a5,revision B1 by metal-only ECO: 16 spares; no cell changed; 36 nets routed again; runs/eco_revision_b1.rst
+ci13,ci,,,,,,,4a2b2a5,CI dry run (.ci/run) from a clean clone with spares and revision B1: PASS in 42 min beside sign-off run full9
