@@ -44,7 +44,13 @@ keeps 15 of its 23 gates free, with its flop and its clock gate.
 Routing and frozen check
 ------------------------
 
-FROZEN_B1
+Sign-off's frozen check in run full9 passed all six kept items
+(base_layers, ports, pins, pin_order, outline, clock_tree, 0 changes each)
+with cells_added, cells_moved, cells_resized and cells_removed 0 and
+``nets_rerouted`` 36, the nets that the script routed again.
+``scripts/route_changes`` on revision B's and B1's DEF gives 16 nets added
+and 20 changed, with wires or vias added or removed on M2 to M7 and V1 to
+V6; nothing changed on M1. The goal cell_changes is 0 (at most 0).
 
 Timing through the new logic
 ----------------------------
@@ -66,4 +72,10 @@ path starts at the S register and passes the AOI21 and the INV.
 Checks
 ------
 
-CHECKS_B1
+In run full9 (runs/signoff_full9.rst): SIGNOFF PASS on ``srn_b1`` (29
+checks), the equivalence of the ECO's netlist with the patched RTL proved
+in 45 s with the patched synthesis's stage names as hints, and the scan
+shift through all 16 chains (669 to 672 stages, as in revision B) passed,
+with the macro and grid check against the base, the route check, the reset
+check and the bench sizes. Hold at FF is +4.6 ps, under the block's 6 ps
+margin (signoff/pending).

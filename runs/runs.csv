@@ -69,3 +69,7 @@ spare3,final,53.7,0,8.0,,0,,4a2b2a5,spare flops on ungated register leaves, no c
 spare3_trial,final,37.8,,26.5,,0,,4a2b2a5,revision B's change from port spares alone: 119 spares; no cell changed; frozen PASS (base_layers and clock_tree 0 changes); nets_rerouted 321; runs/spare_trial.rst
 spare3_b1,final,147.3,,84.5,,0,,4a2b2a5,revision B1 by metal-only ECO: 16 spares; no cell changed; 36 nets routed again; runs/eco_revision_b1.rst
 ci13,ci,,,,,,,4a2b2a5,CI dry run (.ci/run) from a clean clone with spares and revision B1: PASS in 42 min beside sign-off run full9
+margin12,clock_eco,,,,,34,,uncommitted,clock ECO hold margin 12 ps for every end on spare3: 1029 hold buffers (320 at 8 ps) and 34 router violations; extraction stopped; dropped
+full9_signoff,signoff,61.0,0,3.8,0,0,,4a2b2a5,make signoff from a clean clone (three revisions in 186 min): srn SIGNOFF PASS (28 passed); own checks PASS; 78862 placed cells and 1323 spares; hold at FF under the 6 ps margin; runs/signoff_full9.rst
+full9_signoff_eco,signoff,48.8,0,2.2,0,0,,4a2b2a5,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; nets_rerouted 277; own checks PASS
+full9_signoff_b1,signoff,48.8,0,4.6,0,0,,4a2b2a5,same make signoff: srn_b1 SIGNOFF PASS (29 passed incl. frozen); cell_changes 0; 16 spares; nets_rerouted 36; own checks PASS

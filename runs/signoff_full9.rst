@@ -18,8 +18,9 @@ synthesis, base, revision B and B1 to GDS   04:28 to 04:37      9 min
 sign-off of ``srn``                         04:37 to 05:58      80 min
 sign-off of ``srn_b1``, beside it           04:37 to 05:56      79 min
 project checks on B1 and on the base        05:56 to 06:06      10 min
-sign-off of ``srn_eco``                     ECO_TIMES
-whole ``make signoff``                      ECO_WHOLE
+sign-off of ``srn_eco``                     06:05 to 07:28      83 min
+project checks on revision B                07:28 to 07:34      6 min
+whole ``make signoff``, exit 0              04:28 to 07:34      186 min
 ==========================================  ==================  ==========
 
 Run full8, on commit d0a961c, was stopped when the read-back of the base's
@@ -84,7 +85,25 @@ patched copy, the equivalence proof of B1's netlist with the patched RTL
 Revision B (srn_eco)
 --------------------
 
-ECO_SECTION
+::
+
+  PASS  frozen       6 of 6 items passed, 598 s
+  PASS  drc          3 of 3 items passed, 4056 s
+  PASS  sdc          20 of 20 items passed, 4939 s
+  SIGNOFF PASS srn_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  frozen: cells_added 70, cells_moved 0, cells_resized 0, cells_removed 0, nets_rerouted 277
+  goal eco_instances 70 (at most 200)
+  setup/func/SS   0.048772 ns, gen_port[1].u_port.check_address[2]$_DFF_P_/QN to gen_port[1].u_port.result_limit$_DFF_P_/D
+  setup/func/TT, FF  0.1529 ns, 0.2045 ns
+  hold/func/SS, TT   0.0135 ns, 0.0077 ns
+  hold/func/FF    0.002176 ns, fl_entry[12] to u_fill.gen_lane[1].input_entry[4]$_DFF_P_/D
+  drop/VDD 2.0227 %, drop/VSS 2.1771 %; total 273.2 mW; skew 22.6 ps; port registers 11.6 ps
+
+The project's checks on revision B all passed: macros and grid against the
+base, the route check in both modes, the reset check and bench sizes on the
+patched copy, the equivalence proof with the patched RTL (40 s) and the
+scan shift through all 16 chains.
 
 What moved against release 1.1
 -------------------------------
@@ -108,16 +127,33 @@ power at TT                       273.1 mW        273.2 mW        273.2 mW
 Setup at SS gained 16.7 ps on the base, where the worst path is now a retire
 input into the retire clock gate's enable; revision B1's worst path is
 revision B's limit check of port 1 (+48.8 ps). Hold at FF fell to +3.8 ps
-on the base and +4.6 ps on B1, under the 6 ps that the block keeps for the
+on the base, +2.2 ps on revision B and +4.6 ps on B1, under the 6 ps that the block keeps for the
 next level, so that target is open (signoff/pending, row ``hold_margin``).
 The two worst ends are input ports with a delay cell behind their buffer,
 ``fl_entry[12]`` into the fill's ``input_entry[4]`` (+3.8 ps) and
 ``sq_load_entry[16]`` (+5.3 ps). The flow's own extraction read every end
 at 8.0 ps or more, so sign-off reads these input paths about 4 ps worse.
-In sign-off's report the input's minimum delay counts from the clock
-arrival at ``count_sum[1]`` of entry 84 (153.1 ps at FF) and the capture
-register's clock arrives at 177.9 ps; why the flow saw more slack there
-was not traced in this run. The port-register spread and the skew moved
+The same path on the clock ECO's own extraction, read back into both
+corners, against sign-off's report at FF (ps):
+
+=====================================  ===========  ===========
+                                       clock ECO    sign-off
+=====================================  ===========  ===========
+reference arrival (input delay 0)      153.0        153.1
+data at the register's D               193.1        194.4
+capture clock arrival                  175.2        177.9
+library hold time                      4.2          4.6
+slack                                  +8.0         +3.8
+=====================================  ===========  ===========
+
+Sign-off's extraction puts the capture register's clock 2.7 ps later and
+its hold time 0.4 ps longer, where the repair's 8 ps margin allows 0.8 ps
+for the difference between the two extractions (measured in run full6).
+A clock ECO margin of 12 ps for every end, tried on the working build
+after this run, added 1,029 buffers where 8 ps had added 320, and the
+router left 34 violations, so the extraction stopped and the try was
+dropped. A repair that covers only the input paths with delay cells, or
+that measures them as sign-off does, remains to be made. The port-register spread and the skew moved
 by about a picosecond. Setup repair settled on more SLVT cells (12.1%
 after placement against 8.1%), and the leakage that this adds is inside
 the unchanged 273.2 mW.
