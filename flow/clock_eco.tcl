@@ -12,6 +12,13 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set clock_eco_hold_margin 8
 set clock_eco_route_allowance 1.2
 set clock_eco_hold_rounds 3
+# Paths from an input port read hold worse at sign-off than on this extraction, by 4.2 ps at the worst end in run
+# full9 (fl_entry[12] into the fill's input_entry[4]: the capture register's clock 2.7 ps later, its hold time
+# 0.4 ps longer), where the margin above allows 0.8 ps. A register-to-register path sees such a shift of its clock
+# at both ends, a path from a port against the budget's reference register only at one. The repair sees every
+# input's minimum delay lowered by this allowance (ps), so that those paths alone are repaired to the margin plus
+# the allowance; the reports at the end read the constraints as written.
+set clock_eco_input_hold_allowance 6
 # Slew and capacitance repair after the moves aims this share (%) under the limits: sign-off's extraction read the
 # scan enable's slowest edge 350 ps where the limit is 320
 set clock_eco_slew_margin 20
@@ -34,6 +41,17 @@ proc extract_both {name} {
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Minimum input delay of every data input, less the allowance; an allowance of 0 restores the constraints' 0.
+# The clock and the scan enable, which the functional mode holds at 0, keep theirs.
+proc input_hold_allowance {allowance} {
+    set inputs {}
+    foreach port [get_ports * -filter "direction == input"] {
+        if {[get_name $port] ni {clk scan_en}} { lappend inputs $port }
+    }
+    set_input_delay {*}$::outside -min [expr {-$allowance}] $inputs
+    return [llength $inputs]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set log [open $reports/clock_eco.txt w]
 extract_both round0
@@ -46,6 +64,7 @@ lassign [balance_clock_heads $groups $clock_window $clock_eco_rounds $clock_feed
 # add, size or move are legalized with every other cell held, and their nets are routed again. The routes of the
 # new cells can take slack from ends that the repair left alone, so it runs again on the new extraction while any
 # end reads less than the margin less the allowance for those routes.
+puts $log "input hold allowance: [input_hold_allowance $clock_eco_input_hold_allowance] inputs at -$clock_eco_input_hold_allowance ps"
 for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
     if {$round > 1} {
         set worst [get_property [find_timing_paths -path_delay min] slack]
@@ -120,6 +139,8 @@ for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
         extract_both hold
     }
 }
+
+input_hold_allowance 0
 
 # With nothing changed the router still writes its violation report, on the wiring as it came
 if {!$routed} {
