@@ -517,6 +517,15 @@ the median, so the few ends that it leaves short are mended in the clock
 ECO, and that costs fewer cells than a margin that would cover the tail at
 every end.
 
+Paths from an input port need more. Sign-off read the worst of them 4.2 ps
+worse than the clock ECO's extraction in run full9, since the capture
+register's clock came 2.7 ps later while the budgets' reference register
+stayed where it was; a register-to-register path sees such a shift at both
+ends. The clock ECO therefore repairs with every data input's minimum
+input delay lowered by 6 ps, so that input paths alone go to 14 ps on its
+extraction (runs/hold_inputs.rst). A 12 ps margin at every end had cost
+three times the cells and did not route clean.
+
 Three more measures keep the repair to what the ends need. An input port's
 min delay of 0 counts from the reference register's early arrival, while
 the capture register is timed at its late arrival, so each input path needs

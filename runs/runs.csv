@@ -73,3 +73,6 @@ margin12,clock_eco,,,,,34,,uncommitted,clock ECO hold margin 12 ps for every end
 full9_signoff,signoff,61.0,0,3.8,0,0,,4a2b2a5,make signoff from a clean clone (three revisions in 186 min): srn SIGNOFF PASS (28 passed); own checks PASS; 78862 placed cells and 1323 spares; hold at FF under the 6 ps margin; runs/signoff_full9.rst
 full9_signoff_eco,signoff,48.8,0,2.2,0,0,,4a2b2a5,same make signoff: srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; nets_rerouted 277; own checks PASS
 full9_signoff_b1,signoff,48.8,0,4.6,0,0,,4a2b2a5,same make signoff: srn_b1 SIGNOFF PASS (29 passed incl. frozen); cell_changes 0; 16 spares; nets_rerouted 36; own checks PASS
+t1_srn,signoff_timing,59.8,0,6.1,,,,29e6117,sign-off timing checks only on the base after the clock ECO's input hold allowance of 6 ps (940 hold buffers): hold at FF +6.09 ps; runs/hold_inputs.rst
+t1_srn_eco,signoff_timing,48.8,0,6.1,,,,29e6117,same on revision B: hold at FF +6.1 ps; runs/hold_inputs.rst
+t1_srn_b1,signoff_timing,48.8,0,6.1,,,,29e6117,same on revision B1: hold at FF +6.1 ps; runs/hold_inputs.rst

@@ -29,18 +29,22 @@ size figure below. Revision B's change was made again, in a scratch run,
 from the port spares alone, with no cell added, moved or resized
 ([runs/spare_trial.rst](runs/spare_trial.rst)).
 
-**Release 1.2 is not released yet.** Its candidate is commit 4a2b2a5:
-one `make signoff` from a clean clone of it (run `full9`,
+**Release 1.2 is not released yet.** One `make signoff` from a clean
+clone of commit 4a2b2a5 (run `full9`,
 [runs/signoff_full9.rst](runs/signoff_full9.rst)) ended SIGNOFF PASS on
 `srn` (28 checks), `srn_eco` and `srn_b1` (29 checks each, the frozen check
 included), with every project check passing, and wrote the record
-runs/signoff.csv. Sign-off's release runs (`signoff run CONFIG --release`)
-on the three configurations have not been run. One target of this release
-is open: hold at FF keeps +3.8 ps on the base, +2.2 ps on revision B and +4.6 ps on revision B1,
-under the 6 ps that the block keeps for the next level (signoff/pending,
-row `hold_margin`). The table gives full9's figures (commit 4a2b2a5,
-runs/signoff.csv), with release 1.1's (run full7, commit 4fc280e) in
-brackets where they moved. The layout picture shows this run's base.
+runs/signoff.csv; but hold at FF read +3.8 ps on the base, +2.2 ps on
+revision B and +4.6 ps on revision B1, under the 6 ps that the block keeps
+for the next level. Commit 29e6117 repairs input-port paths with 6 ps more
+in the clock ECO, and sign-off's timing checks alone then read hold at FF
++6.1 ps on all three (runs `t1`, [runs/hold_inputs.rst](runs/hold_inputs.rst)).
+No full sign-off run of the layouts after that change has ended (see Open
+below), so the row `hold_margin` of signoff/pending stays, and sign-off's
+release runs have not been run. The table gives full9's figures (commit
+4a2b2a5, runs/signoff.csv), with release 1.1's (run full7, commit 4fc280e)
+in brackets where they moved, and run t1's hold and setup where they differ.
+The layout picture shows full9's base.
 
 **Release 1.1 is commit 58a234b** (base and revision B, without spare
 cells, signed off with release runs, run `rel11`,
@@ -50,7 +54,7 @@ cells, signed off with release runs, run `rel11`,
 | target | specification | base | revision B | revision B1 |
 |---|---|---|---|---|
 | clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +61.0 ps at SS (estimate), +152.9 at TT, +206.1 at FF (+44.3, +141.9, +196.6); TNS 0 | setup slack +48.8 ps at SS (estimate), +152.9 at TT, +204.5 at FF (+44.1, +141.7, +197.1); TNS 0 | setup slack +48.8 ps at SS (estimate), +152.9 at TT, +206.8 at FF; TNS 0 |
-| hold | 8 ps uncertainty, SS and FF; the plan keeps 6 ps more at FF | hold slack +14.6 ps at SS, +7.6 at TT, +3.8 at FF (estimate) (+22.3, +13.0, +6.7): 6 ps at FF missed | hold slack +13.5 ps at SS, +7.7 at TT, +2.2 at FF (estimate) (+22.2, +13.0, +6.7): 6 ps at FF missed | hold slack +12.9 ps at SS, +7.7 at TT, +4.6 at FF (estimate): 6 ps at FF missed |
+| hold | 8 ps uncertainty, SS and FF; the plan keeps 6 ps more at FF | hold slack +14.6 ps at SS, +7.6 at TT, +3.8 at FF (estimate) (+22.3, +13.0, +6.7): 6 ps at FF missed; run t1 (29e6117, timing checks only): +24.3, +13.8, +6.1 (estimate) | hold slack +13.5 ps at SS, +7.7 at TT, +2.2 at FF (estimate) (+22.2, +13.0, +6.7): 6 ps at FF missed; run t1: +24.3, +13.8, +6.1 (estimate) | hold slack +12.9 ps at SS, +7.7 at TT, +4.6 at FF (estimate): 6 ps at FF missed; run t1: +24.3, +13.8, +6.1 (estimate) |
 | shift mode | 10 ns, scan_en held 1 | setup slack +8.07 ns (+8.23), hold as above | setup slack +8.07 ns (+8.23), hold as above | setup slack +8.07 ns, hold as above |
 | port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | met in every mode and corner | met in every mode and corner |
 | sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 (bench `workload`) | 8.00, 2.00, 2.00, 7.00 | 8.00, 2.00, 2.00, 7.00; the reserved-CS vectors on both fill lanes |
@@ -78,7 +82,10 @@ Setup at SS gained 16.7 ps on the base; on revisions B and B1 the worst
 path is revision B's limit check of port 1. Hold at FF fell from +6.7 to
 +3.8 ps on the base: the flow's own extraction reads every end at 8.0 ps or
 more, and sign-off reads two input paths with delay cells about 4 ps worse
-(runs/signoff_full9.rst). Setup repair settled on more SLVT cells than in
+(runs/signoff_full9.rst). From commit 29e6117 the clock ECO repairs
+input paths to 14 ps on its own extraction, 940 hold cells where there
+were 320, and the worst end at FF is a fill register into a port's
+register file (+6.1 ps, run t1), no longer an input path. Setup repair settled on more SLVT cells than in
 release 1.1, still far under the limit.
 
 Mutant 99 (the fill's input-valid register without its reset term) survives
@@ -103,9 +110,12 @@ and the grid against the base. The spare cells are counted by region and
 kind by the floorplan check in CI, and the design review of their plan and
 of revision B1's method is in [doc/design_review.rst](doc/design_review.rst).
 
-Open: hold at FF under the block's 6 ps margin for the next level (row
-`hold_margin` of signoff/pending), and sign-off's release runs of release
-1.2, which have not been run. Weaknesses that remain without a failing
+Open: hold at FF at the block's 6 ps margin for the next level (row
+`hold_margin` of signoff/pending) is met by sign-off's timing checks alone
+(run t1, 0.1 ps to spare) and waits for a full recorded `make signoff` of
+commit 29e6117 or later; run full10, that `make signoff`, was started and
+had not ended when this state landed, so its figures are not in this
+README. Sign-off's release runs of release 1.2 have not been run. Weaknesses that remain without a failing
 check: the spare flops share the ungated register leaves instead of a leaf
 of their own, since two forms of an own leaf failed (plan, section Spare
 cells); the reaches of the west regions rest on the 10th percentile of
