@@ -64,6 +64,16 @@ lassign [balance_clock_heads $groups $clock_window $clock_eco_rounds $clock_feed
 # add, size or move are legalized with every other cell held, and their nets are routed again. The routes of the
 # new cells can take slack from ends that the repair left alone, so it runs again on the new extraction while any
 # end reads less than the margin less the allowance for those routes.
+# The cells on an input port's net stay as they are: with the allowance, hold repair sized sq_load_entry[28]'s
+# buffer to a delay cell, and the port lost its own buffer (run full10's route check)
+set port_cells_held {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend port_cells_held $inst }
+    }
+}
 puts $log "input hold allowance: [input_hold_allowance $clock_eco_input_hold_allowance] inputs at -$clock_eco_input_hold_allowance ps"
 for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
     if {$round > 1} {
@@ -141,6 +151,7 @@ for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
 }
 
 input_hold_allowance 0
+foreach inst $port_cells_held { $inst setDoNotTouch 0 }
 
 # With nothing changed the router still writes its violation report, on the wiring as it came
 if {!$routed} {
