@@ -65,3 +65,22 @@ What was not run here: the rest of sign-off (function, equivalence, layout,
 decks, power) on these layouts, and the project's own checks. A full
 ``make signoff`` from a clean clone of 29e6117 (run full10) was started
 after this record's runs.
+
+Run full10
+----------
+
+``make signoff`` from a clean clone of 29e6117 (empty HOME, build folder
+copied from the working build, ``THREADS=8``), 73 minutes, exit 2.
+SIGNOFF PASS on ``srn`` (28 checks), ``srn_eco`` and ``srn_b1`` (29 each),
+read from each run's report: placed cells 80,805 / 80,875 / 80,875 (spares
+included); hold at FF +6.09 / +6.10 / +6.10 ps; setup at SS +59.8 / +48.8 /
++48.8 ps; skew 22.6 / 22.6 / 22.7 ps; port registers within 11.6 ps; drop
+2.17 / 2.18 / 2.18%; power 273.2 / 273.3 / 273.3 mW (246.7 mW macros);
+revision B 70 cells added, 277 nets rerouted; B1 0 cells added, 36 nets
+rerouted. One project check failed on all three: the route check's
+functional mode, ``1 ports without their own buffer: {sq_load_entry[28]}``.
+The clock ECO's repair had sized that port's buffer (added at global route)
+to a delay cell. Commit ef63355 holds the cells on input port nets through
+the repair; the route check then passes in both modes on the three
+revisions (941 hold cells, flow hold +8.1 ps). No sign-off run of ef63355
+has been made, so full10 does not sign off release 1.2.

@@ -76,3 +76,4 @@ full9_signoff_b1,signoff,48.8,0,4.6,0,0,,4a2b2a5,same make signoff: srn_b1 SIGNO
 t1_srn,signoff_timing,59.8,0,6.1,,,,29e6117,sign-off timing checks only on the base after the clock ECO's input hold allowance of 6 ps (940 hold buffers): hold at FF +6.09 ps; runs/hold_inputs.rst
 t1_srn_eco,signoff_timing,48.8,0,6.1,,,,29e6117,same on revision B: hold at FF +6.1 ps; runs/hold_inputs.rst
 t1_srn_b1,signoff_timing,48.8,0,6.1,,,,29e6117,same on revision B1: hold at FF +6.1 ps; runs/hold_inputs.rst
+full10,signoff,59.8,0,6.1,0,0,,29e6117,make signoff from a clean clone (73 min): SIGNOFF PASS on srn srn_eco srn_b1; hold at FF +6.09/+6.10/+6.10; project route check failed on all three (sq_load_entry[28] without its own buffer); fixed in ef63355; runs/hold_inputs.rst

@@ -113,9 +113,10 @@ of revision B1's method is in [doc/design_review.rst](doc/design_review.rst).
 Open: hold at FF at the block's 6 ps margin for the next level (row
 `hold_margin` of signoff/pending) is met by sign-off's timing checks alone
 (run t1, 0.1 ps to spare) and waits for a full recorded `make signoff` of
-commit 29e6117 or later; run full10, that `make signoff`, was started and
-had not ended when this state landed, so its figures are not in this
-README. Sign-off's release runs of release 1.2 have not been run. Weaknesses that remain without a failing
+the last commit; run full10 (`make signoff` of 29e6117, 73 min) gave
+SIGNOFF PASS on all three with hold at FF +6.1 ps, but the project's route
+check failed on one input port's buffer, which commit ef63355 mends and
+which no sign-off run has read yet (runs/hold_inputs.rst). Sign-off's release runs of release 1.2 have not been run. Weaknesses that remain without a failing
 check: the spare flops share the ungated register leaves instead of a leaf
 of their own, since two forms of an own leaf failed (plan, section Spare
 cells); the reaches of the west regions rest on the 10th percentile of
