@@ -5,37 +5,37 @@ srn,bench_fills_per_cycle,2
 srn,bench_lookups_per_cycle,8
 srn,bench_translation_latency_cycles,5
 srn,bench_translations_per_cycle,7
-srn,cell_area_um2,10745.5
+srn,cell_area_um2,10781.9
 srn,core_area_um2,30793.5
 srn,die_area_um2,31812.1
 srn,excepted_endpoints,0
 srn,exceptions,2
-srn,hold_slack_ns,0.003816
+srn,hold_slack_ns,0.006087
 srn,period_ns,0.952
-srn,power_mw,273.153
-srn,setup_slack_ns,0.061014
+srn,power_mw,273.229
+srn,setup_slack_ns,0.059668
 srn,synth_cells,67642
 srn,timed_endpoints,49147
-srn,wire_length_um,624998
+srn,wire_length_um,626698
 srn_b1,bench_allocations_per_cycle,2
 srn_b1,bench_cycles,2662
 srn_b1,bench_fills_per_cycle,2
 srn_b1,bench_lookups_per_cycle,8
 srn_b1,bench_translation_latency_cycles,5
 srn_b1,bench_translations_per_cycle,7
-srn_b1,cell_area_um2,10755.7
+srn_b1,cell_area_um2,10792
 srn_b1,cell_changes,0
 srn_b1,core_area_um2,30793.5
 srn_b1,die_area_um2,31812.1
 srn_b1,excepted_endpoints,0
 srn_b1,exceptions,2
-srn_b1,hold_slack_ns,0.00456
+srn_b1,hold_slack_ns,0.006107
 srn_b1,period_ns,0.952
-srn_b1,power_mw,273.237
-srn_b1,setup_slack_ns,0.048772
+srn_b1,power_mw,273.314
+srn_b1,setup_slack_ns,0.048765
 srn_b1,synth_cells,68457
 srn_b1,timed_endpoints,49175
-srn_b1,wire_length_um,626948
+srn_b1,wire_length_um,628648
 srn_eco,bench_allocations_per_cycle,2
 srn_eco,bench_cycles,2662
 srn_eco,bench_fills_per_cycle,2

@@ -30,21 +30,16 @@ from the port spares alone, with no cell added, moved or resized
 ([runs/spare_trial.rst](runs/spare_trial.rst)).
 
 **Release 1.2 is not released yet.** One `make signoff` from a clean
-clone of commit 4a2b2a5 (run `full9`,
-[runs/signoff_full9.rst](runs/signoff_full9.rst)) ended SIGNOFF PASS on
-`srn` (28 checks), `srn_eco` and `srn_b1` (29 checks each, the frozen check
-included), with every project check passing, and wrote the record
-runs/signoff.csv; but hold at FF read +3.8 ps on the base, +2.2 ps on
-revision B and +4.6 ps on revision B1, under the 6 ps that the block keeps
-for the next level. Commit 29e6117 repairs input-port paths with 6 ps more
-in the clock ECO, and sign-off's timing checks alone then read hold at FF
-+6.1 ps on all three (runs `t1`, [runs/hold_inputs.rst](runs/hold_inputs.rst)).
-No full sign-off run of the layouts after that change has ended (see Open
-below), so the row `hold_margin` of signoff/pending stays, and sign-off's
-release runs have not been run. The table gives full9's figures (commit
-4a2b2a5, runs/signoff.csv), with release 1.1's (run full7, commit 4fc280e)
-in brackets where they moved, and run t1's hold and setup where they differ.
-The layout picture shows full9's base.
+clone of commit 2795a34 (run `full11`,
+[runs/signoff_full11.rst](runs/signoff_full11.rst)) ended SIGNOFF PASS on
+`srn` (28 checks) and `srn_b1` (29 checks, the frozen check included),
+with every project check passing and hold at FF +6.09 and +6.11 ps, so the
+row `hold_margin` is closed and signoff/pending, left empty, is removed; revision B's sign-off in that run was still
+running when this was written, and sign-off's release runs have not been
+run. The table below still gives run full9's figures (commit 4a2b2a5),
+with release 1.1's (run full7, commit 4fc280e) in brackets where they
+moved, and run t1's hold and setup where they differ. The layout picture
+shows full11's base.
 
 **Release 1.1 is commit 58a234b** (base and revision B, without spare
 cells, signed off with release runs, run `rel11`,
@@ -110,13 +105,8 @@ and the grid against the base. The spare cells are counted by region and
 kind by the floorplan check in CI, and the design review of their plan and
 of revision B1's method is in [doc/design_review.rst](doc/design_review.rst).
 
-Open: hold at FF at the block's 6 ps margin for the next level (row
-`hold_margin` of signoff/pending) is met by sign-off's timing checks alone
-(run t1, 0.1 ps to spare) and waits for a full recorded `make signoff` of
-the last commit; run full10 (`make signoff` of 29e6117, 73 min) gave
-SIGNOFF PASS on all three with hold at FF +6.1 ps, but the project's route
-check failed on one input port's buffer, which commit ef63355 mends and
-which no sign-off run has read yet (runs/hold_inputs.rst). Sign-off's release runs of release 1.2 have not been run. Weaknesses that remain without a failing
+Open: revision B's whole sign-off in run full11 and sign-off's release
+runs of release 1.2. Weaknesses that remain without a failing
 check: the spare flops share the ungated register leaves instead of a leaf
 of their own, since two forms of an own leaf failed (plan, section Spare
 cells); the reaches of the west regions rest on the 10th percentile of
@@ -149,7 +139,7 @@ and detailed routing ends with no violation.
 | constraints/ | the SDC of the functional and the shift mode |
 | flow/ | one layout script per stage, the spare-cell stage, and the ECO scripts of revisions B and B1, in OpenROAD's commands |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of the three revisions, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of the three revisions, the locked limits and, while an item is open, the pending list |
 | eco/ | revision B's and B1's RTL and bench patches and the design descriptions of the patched copies |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
 
