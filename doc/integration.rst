@@ -120,14 +120,17 @@ Clock and reset
 10 ns in the shift mode. The port budgets below count from the mean clock
 arrival at the block's registers. To balance the block's registers with
 the core's, the chip's clock tree delivers ``clk`` at the pin earlier by the
-block's insertion delay, the mean arrival at the registers: 283 ps at SS,
-211 ps at TT and 171 ps at FF (run full7; 212 ps at TT in release 1.0).
+block's insertion delay, the mean arrival at the registers: 269 ps at SS,
+203 ps at TT and 166 ps at FF in release 1.2, the same to 0.1 ps in all
+three revisions (run full11; 283, 211 and 171 ps in release 1.1, run
+full7, and 212 ps at TT in release 1.0).
 The Liberty views' clock arcs include it.
 
 The next level should time hold into and out of the block with the
 block's own views, one corner at a time. Inside the block, hold at FF keeps
-at least 6 ps beyond the 8 ps uncertainty of the specification (+6.7 ps
-in the base, run full7, where release 1.0 read +7.8 ps), because flat
+at least 6 ps beyond the 8 ps uncertainty of the specification (+6.09 ps
+in the base and +6.1 ps in revisions B and B1 in release 1.2, run full11;
++6.7 ps in release 1.1 and +7.8 ps in release 1.0), because flat
 timing at the next level reads hold inside a block 4 to 6 ps worse than
 the block alone. The next level should assume no more
 hold slack than that at the block's registers.

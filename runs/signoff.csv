@@ -42,16 +42,16 @@ srn_eco,bench_fills_per_cycle,2
 srn_eco,bench_lookups_per_cycle,8
 srn_eco,bench_translation_latency_cycles,5
 srn_eco,bench_translations_per_cycle,7
-srn_eco,cell_area_um2,10755.7
+srn_eco,cell_area_um2,10792
 srn_eco,core_area_um2,30793.5
 srn_eco,die_area_um2,31812.1
 srn_eco,eco_instances,70
 srn_eco,excepted_endpoints,0
 srn_eco,exceptions,2
-srn_eco,hold_slack_ns,0.002176
+srn_eco,hold_slack_ns,0.006097
 srn_eco,period_ns,0.952
-srn_eco,power_mw,273.209
-srn_eco,setup_slack_ns,0.048772
+srn_eco,power_mw,273.285
+srn_eco,setup_slack_ns,0.048765
 srn_eco,synth_cells,67229
 srn_eco,timed_endpoints,49175
-srn_eco,wire_length_um,626434
+srn_eco,wire_length_um,628133

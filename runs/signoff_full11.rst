@@ -19,8 +19,16 @@ synthesis, base, revision B and B1 to GDS   17:39 to 17:49      10 min
 sign-off of ``srn``                         17:49 to 19:04      75 min
 sign-off of ``srn_b1``, beside it           17:49 to 19:12      83 min
 project checks on the base and on B1        19:04 to 19:21      17 min
-sign-off of ``srn_eco``                     19:21 to (running)
+sign-off of ``srn_eco``                     19:21 to 20:19      58 min
+project checks on revision B                20:19 to 20:30      11 min
+whole ``make signoff``, exit 0              17:39 to 20:30      171 min
 ==========================================  ==================  ==========
+
+The run wrote the record runs/signoff.csv. Its layouts were built again
+from an empty build folder in a second clone for the release runs
+(runs/release_1_2.rst): the three final databases are byte for byte
+equal, and the three GDS files equal but for the dates in their library
+and structure headers.
 
 Base (srn)
 ----------
@@ -91,4 +99,62 @@ through all 16 chains (10,716 scan flops, 669 to 672 stages).
 Revision B (srn_eco)
 --------------------
 
-Running when this record was written.
+::
+
+  PASS  frozen       6 of 6 items passed, 490 s
+  PASS  drc          3 of 3 items passed, 3627 s
+  PASS  mutants      2 of 2 items passed, 3926 s
+  PASS  constrained  19 of 19 items passed, 4118 s
+  PASS  sdc          20 of 20 items passed, 4122 s
+  SIGNOFF PASS srn_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  frozen: ports, pins, pin_order, outline, clock_tree 0 changes
+          cells_added 70, cells_moved 0, cells_resized 0, cells_removed 0, nets_rerouted 277
+  goal eco_instances 70 (at most 200)
+  setup/func/SS   0.048765 ns, gen_port[1].u_port.check_address[2]$_DFF_P_/QN to gen_port[1].u_port.result_limit$_DFF_P_/D
+  setup/func/TT, FF  0.15463 ns, 0.20609 ns
+  hold/func/SS, TT   0.024274 ns, 0.013812 ns
+  hold/func/FF    0.006097 ns, u_fill.gen_lane[1].pool_base[58]$_DFF_P_/QN to gen_port[5].u_port.u_base_bank1.gen_macro[0].gen_128.u_macro/wdata_in[58]
+  setup/shift/SS  8.0689 ns
+  drop/VDD 2.0229 %, drop/VSS 2.1783 %; total 273.3 mW (246.7 mW macros)
+  skew 22.6 ps; port registers 11.6 ps; placed_cells 80876
+
+The project's checks on revision B all passed: macros and grid against the
+base (30 macros in place, 86,943 lines of special nets unchanged), the
+route check in both modes (0 misses), the reset check and the bench sizes
+on the patched copy, the equivalence proof of revision B's netlist with
+the patched RTL (42 s) and the scan shift through all 16 chains (10,716
+scan flops, 669 to 672 stages).
+
+What moved against run full9
+----------------------------
+
+================================  ==============  ==============  ==============
+figure                            full9 base      full11 base     full11 B / B1
+================================  ==============  ==============  ==============
+setup at SS / TT / FF (ps)        +61.0 / +152.9  +59.7 / +154.8  +48.8 / +154.6
+                                  / +206.1        / +206.6        / +206.1;
+                                                                  B1 +48.8 /
+                                                                  +154.5 / +206.0
+hold at SS / TT / FF (ps)         +14.6 / +7.6    +24.3 / +13.8   +24.3 / +13.8
+                                  / +3.8          / +6.09         / +6.10; B1
+                                                                  +6.11 at FF
+placed instances, spares apart    78,862          79,483          79,553
+spare cells                       1,323           1,323           1,323 (B1: 16
+                                                                  taken)
+clock skew (ps)                   22.6            22.6            22.6 / 22.7
+port registers from the mean      11.6            11.6            11.6 / 11.6
+static drop VDD / VSS             2.02 / 2.17%    2.02 / 2.17%    2.02 / 2.18%
+power at TT                       273.2 mW        273.2 mW        273.3 mW
+================================  ==============  ==============  ==============
+
+Hold rose at every corner because the clock ECO now repairs input paths
+with a 6 ps allowance (runs/hold_inputs.rst): 941 hold cells where there
+were 320, which is the 621 placed instances that the base gained. The
+worst end at FF is no longer an input path but fill lane 1's pool register
+into port 5's base register file, +6.09 ps, an estimate, since the macro's
+timing view is typical only. Hold at FF thus keeps the block's 6 ps margin
+on all three revisions, with 0.09 to 0.11 ps to spare. Setup at SS moved
+by 1.3 ps on the base and not at all on revisions B and B1; the drop, the
+skew, the port-register spread and the power moved by less than their
+last digit but one.

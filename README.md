@@ -32,11 +32,11 @@ from the port spares alone, with no cell added, moved or resized
 **Release 1.2 is not released yet.** One `make signoff` from a clean
 clone of commit 2795a34 (run `full11`,
 [runs/signoff_full11.rst](runs/signoff_full11.rst)) ended SIGNOFF PASS on
-`srn` (28 checks) and `srn_b1` (29 checks, the frozen check included),
-with every project check passing and hold at FF +6.09 and +6.11 ps, so the
-row `hold_margin` is closed and signoff/pending, left empty, is removed; revision B's sign-off in that run was still
-running when this was written, and sign-off's release runs have not been
-run. The table below still gives run full9's figures (commit 4a2b2a5),
+`srn` (28 checks), `srn_eco` and `srn_b1` (29 checks each, the frozen
+check included), with every project check passing and hold at FF +6.09,
++6.10 and +6.11 ps, so the row `hold_margin` is closed and signoff/pending,
+left empty, is removed. Sign-off's release runs were running when this was
+written. The table below still gives run full9's figures (commit 4a2b2a5),
 with release 1.1's (run full7, commit 4fc280e) in brackets where they
 moved, and run t1's hold and setup where they differ. The layout picture
 shows full11's base.
@@ -105,8 +105,7 @@ and the grid against the base. The spare cells are counted by region and
 kind by the floorplan check in CI, and the design review of their plan and
 of revision B1's method is in [doc/design_review.rst](doc/design_review.rst).
 
-Open: revision B's whole sign-off in run full11 and sign-off's release
-runs of release 1.2. Weaknesses that remain without a failing
+Open: sign-off's release runs of release 1.2. Weaknesses that remain without a failing
 check: the spare flops share the ungated register leaves instead of a leaf
 of their own, since two forms of an own leaf failed (plan, section Spare
 cells); the reaches of the west regions rest on the 10th percentile of
