@@ -36,14 +36,13 @@ moves, resizes or removes no cell, so its masks differ from revision B's
 in the metal and via layers only. Its pins, outline, clock tree, grid and
 scan chains are revision B's.
 
-Release 1.2, with the spare cells and revision B1, is not released yet.
-Its candidate is commit 4a2b2a5: ``make signoff`` from a clean clone of it
-passed sign-off on the three revisions (run full9), the release runs have
-not been run, and hold at FF is under the block's 6 ps margin (see the
-README). Release 1.1 is commit 58a234b (base and revision B without
-spares, run rel11), and release 1.0 is commit 117fbbf (run rel10). Figures
-in this document are release 1.1's (run full7) unless a later run is
-named.
+Release 1.2 is commit 8340e55, with the spare cells and revision B1.
+``make signoff`` from a clean clone of its flow (commit 2795a34, run
+full11) and sign-off's release runs on the three revisions (run rel12)
+passed. Release 1.1 is commit 58a234b (base and revision B without spares,
+run rel11), and release 1.0 is commit 117fbbf (run rel10). Figures in
+this document are release 1.1's (run full7) unless a run of release 1.2
+(full11, rel12) or another run is named.
 
 Views
 -----

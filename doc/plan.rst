@@ -524,7 +524,10 @@ stayed where it was; a register-to-register path sees such a shift at both
 ends. The clock ECO therefore repairs with every data input's minimum
 input delay lowered by 6 ps, so that input paths alone go to 14 ps on its
 extraction (runs/hold_inputs.rst). A 12 ps margin at every end had cost
-three times the cells and did not route clean.
+three times the cells and did not route clean. With the allowance, the
+whole sign-off of run full11 read hold at FF +6.09 ps on the base, +6.10
+on revision B and +6.11 on revision B1, the worst end no longer an input
+path but fill lane 1's pool register into port 5's base register file.
 
 Three more measures keep the repair to what the ends need. An input port's
 min delay of 0 counts from the reference register's early arrival, while
@@ -718,7 +721,7 @@ AO22x1                                 2      a 2-input mux with an inverter, or
                                               flop's load enable
 AO21x1, AO32x1, AND2x2, OR2x2          4      the commonest gates of the regions
 XOR2x1, XNOR2x1                        2      compares and parity
-SDFHx1                                 1      a register, on a clock leaf of its own
+SDFHx1                                 1      a register, on an ungated register leaf
 TIELOx1, TIEHIx1                       2      ties, low for the gates, high for the
                                               flop
 =====================================  =====  =========================================

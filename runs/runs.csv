@@ -80,3 +80,6 @@ full10,signoff,59.8,0,6.1,0,0,,29e6117,make signoff from a clean clone (73 min):
 full11_signoff,signoff,59.7,0,6.1,0,0,,2795a34,make signoff from a clean clone: srn SIGNOFF PASS (28 passed); own checks PASS incl. route check; 80806 placed cells with 1323 spares; hold at FF +6.087 ps; runs/signoff_full11.rst
 full11_signoff_b1,signoff,48.8,0,6.1,0,0,,2795a34,same make signoff: srn_b1 SIGNOFF PASS (29 passed incl. frozen); cell_changes 0; nets_rerouted 36; hold at FF +6.107 ps; own checks PASS
 full11_signoff_eco,signoff,48.8,0,6.1,0,0,,2795a34,same make signoff (171 min for all three): srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; nets_rerouted 277; hold at FF +6.097 ps; own checks PASS; runs/signoff_full11.rst
+rel12_srn,release,59.7,0,6.1,0,0,,8340e55,signoff --release on srn: SIGNOFF PASS (29 passed); record 20 of 20 within tolerance; figures equal full11's; 68 min; runs/release_1_2.rst
+rel12_srn_b1,release,48.8,0,6.1,0,0,,8340e55,signoff --release on srn_b1: SIGNOFF PASS (30 passed incl. frozen); cell_changes 0; 73 min; runs/release_1_2.rst
+rel12_srn_eco,release,48.8,0,6.1,0,0,,8340e55,signoff --release on srn_eco: SIGNOFF PASS (30 passed incl. frozen); eco_instances 70; 77 min; runs/release_1_2.rst

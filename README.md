@@ -29,59 +29,64 @@ size figure below. Revision B's change was made again, in a scratch run,
 from the port spares alone, with no cell added, moved or resized
 ([runs/spare_trial.rst](runs/spare_trial.rst)).
 
-**Release 1.2 is not released yet.** One `make signoff` from a clean
-clone of commit 2795a34 (run `full11`,
-[runs/signoff_full11.rst](runs/signoff_full11.rst)) ended SIGNOFF PASS on
-`srn` (28 checks), `srn_eco` and `srn_b1` (29 checks each, the frozen
-check included), with every project check passing and hold at FF +6.09,
-+6.10 and +6.11 ps, so the row `hold_margin` is closed and signoff/pending,
-left empty, is removed. Sign-off's release runs were running when this was
-written. The table below still gives run full9's figures (commit 4a2b2a5),
-with release 1.1's (run full7, commit 4fc280e) in brackets where they
-moved, and run t1's hold and setup where they differ. The layout picture
-shows full11's base.
+**Release 1.2 is commit 8340e55** (run `rel12`,
+[runs/release_1_2.rst](runs/release_1_2.rst)): sign-off's release runs,
+which allow nothing open and compare every main figure with the record,
+ended SIGNOFF PASS on `srn` (29 checks), `srn_eco` and `srn_b1` (30
+checks each, the frozen check included). Its
+flow is that of commit 2795a34, whose `make signoff` from a clean clone
+(run `full11`, [runs/signoff_full11.rst](runs/signoff_full11.rst), 171
+minutes) ended SIGNOFF PASS on `srn` (28 checks), `srn_eco` and `srn_b1`
+(29 checks each, the frozen check included), with every project check
+passing, and wrote the record runs/signoff.csv. Nothing is pending: the
+block's 6 ps hold margin at FF is kept on all three revisions (+6.09,
++6.10 and +6.11 ps), and signoff/pending is removed. The table gives run
+full11's figures, which the release runs read again unchanged, with
+release 1.1's (run full7, commit 4fc280e) in brackets where they moved.
+The layout picture shows full11's base.
 
-**Release 1.1 is commit 58a234b** (base and revision B, without spare
-cells, signed off with release runs, run `rel11`,
+Previous releases: **release 1.1 is commit 58a234b** (base and revision
+B, without spare cells, signed off with release runs, run `rel11`,
 [runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 is commit
-117fbbf. Their layouts are replaced by the layouts with spares below.
+117fbbf. Their layouts are replaced by release 1.2's, with spares.
 
 | target | specification | base | revision B | revision B1 |
 |---|---|---|---|---|
-| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +61.0 ps at SS (estimate), +152.9 at TT, +206.1 at FF (+44.3, +141.9, +196.6); TNS 0 | setup slack +48.8 ps at SS (estimate), +152.9 at TT, +204.5 at FF (+44.1, +141.7, +197.1); TNS 0 | setup slack +48.8 ps at SS (estimate), +152.9 at TT, +206.8 at FF; TNS 0 |
-| hold | 8 ps uncertainty, SS and FF; the plan keeps 6 ps more at FF | hold slack +14.6 ps at SS, +7.6 at TT, +3.8 at FF (estimate) (+22.3, +13.0, +6.7): 6 ps at FF missed; run t1 (29e6117, timing checks only): +24.3, +13.8, +6.1 (estimate) | hold slack +13.5 ps at SS, +7.7 at TT, +2.2 at FF (estimate) (+22.2, +13.0, +6.7): 6 ps at FF missed; run t1: +24.3, +13.8, +6.1 (estimate) | hold slack +12.9 ps at SS, +7.7 at TT, +4.6 at FF (estimate): 6 ps at FF missed; run t1: +24.3, +13.8, +6.1 (estimate) |
+| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +59.7 ps at SS (estimate), +154.8 at TT, +206.6 at FF (+44.3, +141.9, +196.6); TNS 0 | setup slack +48.8 ps at SS (estimate), +154.6 at TT, +206.1 at FF (+44.1, +141.7, +197.1); TNS 0 | setup slack +48.8 ps at SS (estimate), +154.5 at TT, +206.0 at FF; TNS 0 |
+| hold | 8 ps uncertainty, SS and FF; the plan keeps 6 ps more at FF | hold slack +24.3 ps at SS, +13.8 at TT, +6.09 at FF (estimate) (+22.3, +13.0, +6.7) | hold slack +24.3 ps at SS, +13.8 at TT, +6.10 at FF (estimate) (+22.2, +13.0, +6.7) | hold slack +24.3 ps at SS, +13.8 at TT, +6.11 at FF (estimate) |
 | shift mode | 10 ns, scan_en held 1 | setup slack +8.07 ns (+8.23), hold as above | setup slack +8.07 ns (+8.23), hold as above | setup slack +8.07 ns, hold as above |
 | port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | met in every mode and corner | met in every mode and corner |
 | sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 (bench `workload`) | 8.00, 2.00, 2.00, 7.00 | 8.00, 2.00, 2.00, 7.00; the reserved-CS vectors on both fill lanes |
 | translation latency | at most 5 cycles | 5 | 5 | 5 |
-| size | about 80,000 placed instances, 30 macros | 78,862 placed cells and 1,323 spare cells (78,899 in 1.1; fill and taps left out); 67,642 synthesized cells; 30 macros | 78,932 placed cells (70 added, none moved; 78,969) and the same 1,323 spares; 67,229 synthesized cells from the patched RTL | 78,932 placed cells and the same 1,323 spares, 16 of them taken; 68,457 synthesized cells from the patched RTL |
+| size | about 80,000 placed instances, 30 macros | 79,483 placed cells and 1,323 spare cells, 80,806 in all (78,899 in 1.1, without spares; fill and taps left out); 67,642 synthesized cells; 30 macros | 79,553 placed cells (70 added, none moved; 78,969) and the same 1,323 spares; 67,229 synthesized cells from the patched RTL | 79,553 placed cells and the same 1,323 spares, 16 of them taken; 68,457 synthesized cells from the patched RTL |
 | outline | locked: die at most 31,813 um2 | die 392.742 x 81.0 um (31,812 um2), core 390.582 x 78.84 um | the same (frozen check) | the same (frozen check) |
 | routing layers | signals on M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; wires or vias changed on M2 to M7 and V1 to V6 |
-| SLVT share | at most 28% of cells | 12.1% of 82,363 cells after placement (8.1%) | the same placement, 7 SLVT cells added | the same cells |
-| static IR drop | at most 3% per rail | VDD 2.02%, VSS 2.17% (15.2 mV) (estimate) (2.02%, 2.19%) | VDD 2.02%, VSS 2.18% (15.2 mV) (estimate) (2.02%, 2.20%) | VDD 2.02%, VSS 2.18% (15.2 mV) (estimate) |
-| clock skew at the flops | at most 30 ps | 22.6 ps (23.6) | 22.6 ps (23.6); the tree unchanged but for the 7 new sinks | 22.6 ps; the tree unchanged |
-| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 11.6 ps of the mean (12.2) | within 11.6 ps of the mean (12.2) | within 11.5 ps of the mean |
+| SLVT share | at most 28% of cells | 12.3% of 82,363 cells after placement (8.1%) | the same placement, 7 SLVT cells added | the same cells |
+| static IR drop | at most 3% per rail | VDD 2.02%, VSS 2.17% (15.2 mV) (estimate) (2.02%, 2.19%) | VDD 2.02%, VSS 2.18% (15.2 mV) (estimate) (2.02%, 2.20%) | VDD 2.02%, VSS 2.18% (15.3 mV) (estimate) |
+| clock skew at the flops | at most 30 ps | 22.6 ps (23.6) | 22.6 ps (23.6); the tree unchanged but for the 7 new sinks | 22.7 ps; the tree unchanged |
+| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 11.6 ps of the mean (12.2) | within 11.6 ps of the mean (12.2) | within 11.6 ps of the mean |
 | clock | slew at most 60 ps at TT | 31.1 ps (30.6); latency 269 ps at SS (283) | 31.1 ps (30.6); latency 269 ps at SS | 31.1 ps; latency 269 ps at SS |
-| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 41,104 stock markers; LVS clean | DRC 0 beyond the 41,124 stock markers; LVS clean; macros and grid unchanged (own check) | DRC 0 beyond the 41,144 stock markers; LVS clean; macros and grid unchanged (own check) |
+| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 41,160 stock markers; LVS clean | DRC 0 beyond the 41,179 stock markers; LVS clean; macros and grid unchanged (own check) | DRC 0 beyond the 41,214 stock markers; LVS clean; macros and grid unchanged (own check) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% | 100%, 95% |
-| power | (reported) | 273.2 mW at TT on the workload (273.1), 246.7 mW in the macros (estimate) | 273.2 mW at TT on the workload (273.2), 246.7 mW in the macros (estimate) | 273.2 mW at TT on the workload, 246.7 mW in the macros (estimate) |
-| ECO | B: at most 200 instances added or moved; macros, pins, clock tree, grid frozen. B1: no cell added, moved, resized or removed | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; 277 nets routed again; worst setup path at SS is its limit check of port 1 (+48.8 ps) | 0 cells added, moved, resized or removed; 16 spare cells rewired; 36 nets routed again; frozen: base layers, ports, pins, pin order, outline and clock tree unchanged; worst setup through the new logic +147.3 ps at SS and hold +84.5 ps at FF by the ECO's own extraction |
+| power | (reported) | 273.2 mW at TT on the workload (273.1), 246.7 mW in the macros (estimate) | 273.3 mW at TT on the workload (273.2), 246.7 mW in the macros (estimate) | 273.3 mW at TT on the workload, 246.7 mW in the macros (estimate) |
+| ECO | B: at most 200 instances added or moved; macros, pins, clock tree, grid frozen. B1: no cell added, moved, resized or removed | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; 277 nets routed again; worst setup path at SS is its limit check of port 1 (+48.8 ps) | 0 cells added, moved, resized or removed; 16 spare cells rewired; 36 nets routed again; frozen: base layers, ports, pins, pin order, outline and clock tree unchanged; worst setup through the new logic +146.7 ps at SS and hold +84.9 ps at FF by the ECO's own extraction |
 
 Figures marked as estimates rest on the register files' typical-only timing
 view (derated by 10%, twice the cells' 5%) and on the specification's 2.5
 and 1.5 mW per macro: setup at SS and hold at FF run through the macros,
 and power and drop take the macros' power from the specification.
 
-Setup at SS gained 16.7 ps on the base; on revisions B and B1 the worst
-path is revision B's limit check of port 1. Hold at FF fell from +6.7 to
-+3.8 ps on the base: the flow's own extraction reads every end at 8.0 ps or
-more, and sign-off reads two input paths with delay cells about 4 ps worse
-(runs/signoff_full9.rst). From commit 29e6117 the clock ECO repairs
-input paths to 14 ps on its own extraction, 940 hold cells where there
-were 320, and the worst end at FF is a fill register into a port's
-register file (+6.1 ps, run t1), no longer an input path. Setup repair settled on more SLVT cells than in
-release 1.1, still far under the limit.
+Against run full9, hold rose at every corner: the clock ECO now repairs
+input paths with 6 ps more than the other ends (plan, section Hold margin;
+runs/hold_inputs.rst), which takes 941 hold cells where there were 320 and
+is the 621 placed instances that the base gained. The worst end at FF is
+fill lane 1's pool register into port 5's base register file, +6.09 ps,
+an estimate since the macro's view is typical only; it keeps the block's
+6 ps margin for the next level with 0.09 ps to spare. On revisions B and
+B1 the worst setup path at SS is revision B's limit check of port 1.
+Setup repair settled on more SLVT cells than in release 1.1, still far
+under the limit.
 
 Mutant 99 (the fill's input-valid register without its reset term) survives
 on every revision, and no legal input shows it. With `rst_n` low in cycles
@@ -94,7 +99,7 @@ accepts fills in cycles a to a+2 and checks that none of them shows after
 the reset; [tb/README.rst](tb/README.rst) gives the argument cycle by
 cycle.
 
-Closed in run full9: function and the bench's figures, timing in both
+Closed in run full11: function and the bench's figures, timing in both
 modes at every corner against sign-off's zero, clock skew, equivalence of
 the synthesized and the routed netlist with the RTL, structure, crossings,
 placement, routing, DRC, LVS, power and static drop, and the project's own
@@ -105,7 +110,7 @@ and the grid against the base. The spare cells are counted by region and
 kind by the floorplan check in CI, and the design review of their plan and
 of revision B1's method is in [doc/design_review.rst](doc/design_review.rst).
 
-Open: sign-off's release runs of release 1.2. Weaknesses that remain without a failing
+Open: nothing that a check judges. Weaknesses that remain without a failing
 check: the spare flops share the ungated register leaves instead of a leaf
 of their own, since two forms of an own leaf failed (plan, section Spare
 cells); the reaches of the west regions rest on the 10th percentile of
@@ -185,12 +190,12 @@ It then makes revision B1 by its metal-only ECO on revision B and runs
 the same checks on it, with sign-off's frozen check.
 `.ci/run` installs what it needs and calls it; a run from a clean clone of
 commit 4a2b2a5 took 42 minutes on 15 cores, beside a sign-off run (run
-ci13).
-`make signoff` runs outside CI; from a clean checkout it took 186 minutes for
-the three revisions (run full9): 9 minutes to build them to GDS, then the
+ci13), and CI's own run on the landing of commit 2795a34 took 18 minutes.
+`make signoff` runs outside CI; from a clean checkout it took 171 minutes for
+the three revisions (run full11): 10 minutes to build them to GDS, then the
 base and revision B1 side by side and revision B after them. The release
-runs (`signoff run CONFIG --release`) are whole runs too: 72 minutes each
-at four jobs for release 1.1 (run rel11).
+runs (`signoff run CONFIG --release`) are whole runs too: 68 to 77 minutes
+each at four jobs, two at a time, for release 1.2 (run rel12).
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
