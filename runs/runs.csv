@@ -83,3 +83,4 @@ full11_signoff_eco,signoff,48.8,0,6.1,0,0,,2795a34,same make signoff (171 min fo
 rel12_srn,release,59.7,0,6.1,0,0,,8340e55,signoff --release on srn: SIGNOFF PASS (29 passed); record 20 of 20 within tolerance; figures equal full11's; 68 min; runs/release_1_2.rst
 rel12_srn_b1,release,48.8,0,6.1,0,0,,8340e55,signoff --release on srn_b1: SIGNOFF PASS (30 passed incl. frozen); cell_changes 0; 73 min; runs/release_1_2.rst
 rel12_srn_eco,release,48.8,0,6.1,0,0,,8340e55,signoff --release on srn_eco: SIGNOFF PASS (30 passed incl. frozen); eco_instances 70; 77 min; runs/release_1_2.rst
+ci14,ci,,,,,,,8340e55,.ci/run from a clean clone with an empty HOME on 15 cores: exit 0 in 42 min, beside revision B's release run for its first 12 min

@@ -190,7 +190,8 @@ It then makes revision B1 by its metal-only ECO on revision B and runs
 the same checks on it, with sign-off's frozen check.
 `.ci/run` installs what it needs and calls it; a run from a clean clone of
 commit 4a2b2a5 took 42 minutes on 15 cores, beside a sign-off run (run
-ci13), and CI's own run on the landing of commit 2795a34 took 18 minutes.
+ci13); from a clean clone of commit 8340e55 it passed in 42 minutes (run
+ci14), and CI's own run on the landing of commit 2795a34 took 18 minutes.
 `make signoff` runs outside CI; from a clean checkout it took 171 minutes for
 the three revisions (run full11): 10 minutes to build them to GDS, then the
 base and revision B1 side by side and revision B after them. The release
