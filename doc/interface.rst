@@ -196,6 +196,7 @@ the pins in cycles a to b (b at least a+3):
   ``fl_ready``, ``rt_ready``, ``sq_ready``) is low in cycles a+3 to b+3;
 * ``rn_ready``, ``tp_ready``, ``fl_ready``, ``rt_ready`` and ``sq_ready``
   are high from cycle b+4, and ``rn_alloc_ok`` from b+6 at the latest;
+* ``rn_alloc_wait`` is ignored up to cycle b+2;
 * every valid output is low from cycle a+3 until the first result of a
   transfer accepted after the reset.
 
@@ -205,7 +206,8 @@ together.
 
 After reset, thread t's segment s maps to entry ``6*t + s`` in both the
 speculative and the committed map. Entries 0 to 11 are allocated, filled and
-not ready, with a count of zero and not released. Every other entry is free.
+not ready, with a count of zero and not released, and entries 6t to 6t+5
+belong to thread t. Every other entry is free.
 The reserves are 4, the flat-mode bits 0 and the status counters 0. The pool
 and checkpoint memories are not reset, and the reset microcode loads every
 segment before its first use.
@@ -269,9 +271,15 @@ free. Otherwise ``rn_alloc_ok[t]`` is high when at least 2 entries are free.
 The free count here counts entries not yet handed to an accepted group.
 
 ``rn_alloc_ok`` is conservative. It is registered and looks one group
-ahead, so it can be low for up to four cycles after enough entries have
-become free. When it is high, the group is always accepted and always
-receives two distinct entries.
+ahead. It also keeps two entries for a group that may be accepted in the
+cycle before: while either bit of ``rn_alloc_ok`` is high in cycle c,
+``rn_alloc_ok[t]`` in cycle c+1 needs two entries more than the figures
+above, whether or not a group is sent. So with 2 or 3 entries free and
+nothing sent it is high every other cycle, and while the other thread's bit
+stays high ``rn_alloc_ok[t]`` waits for two entries more. With that margin
+counted, it is low for at most four cycles after enough entries have become
+free. When it is high, the group is always accepted and always receives two
+distinct entries.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -280,9 +288,11 @@ A packet is accepted when ``rn_valid``, ``rn_cfg`` and
 ``rn_ready[rn_thread]`` are high. It takes the channel for that cycle
 instead of a group and is ordered with the groups around it: a write
 accepted in cycle c is seen by every group accepted from c+1 on and by none
-before. A read accepted in cycle c returns ``rn_cfg_rvalid`` high and the
-value on ``rn_cfg_rdata`` in cycle c+2. A write gives no result. Per-thread
-registers are those of ``rn_thread``. Bits above a register's width read 0.
+before, and ``rn_alloc_ok`` follows a RESERVE write accepted in cycle c
+from cycle c+3. A read accepted in cycle c returns ``rn_cfg_rvalid`` high
+and the value on ``rn_cfg_rdata`` in cycle c+2. A write gives no result.
+Per-thread registers are those of ``rn_thread``. Bits above a register's
+width read 0.
 
 =====  ============  ======  =====  ================================================
 addr   name          access  width  meaning
@@ -299,7 +309,9 @@ addr   name          access  width  meaning
 =====  ============  ======  =====  ================================================
 
 Writes to read-only registers are ignored. A status read in cycle c returns
-the counter as it stood at the end of cycle c+1. FREE and HELD lag the
+the counter as it stood at the end of cycle c+1. It counts the groups,
+restores and ``rn_alloc_wait`` cycles at the pins up to cycle c, and the
+faults reported on ``fl_res_fault`` up to cycle c+1. FREE and HELD lag the
 retire and squash pins by up to three cycles, so a test reads them only
 after the traffic has drained.
 
@@ -343,7 +355,8 @@ be one with bits 15:2 equal to 0. The error code of a fault is the selector
 with bits 1:0 cleared, except where the table gives 0.
 
 The checks below are applied in order, and the first that fails gives the
-result. A check written as #GP gives #TS instead when ``fl_task`` is set.
+result. A null selector that passes its row ends the checks. A check
+written as #GP gives #TS instead when ``fl_task`` is set.
 
 ==================  =========================================================  ===========
 segment             failing condition                                          result
@@ -540,6 +553,13 @@ An entry frees once it is released, its count is zero and its fill or
 cancel has arrived. Waiting for the fill means that a late fill never lands
 in a reallocated entry.
 
+Squash lanes may come before the restore of their thread, since rule 1
+orders them only after the group. A squashed load's entry can then free
+while the speculative map still names it, and a group renamed before the
+restore can look it up, even after the entry is allocated again. Such a
+lookup's count stays with the entry into its next allocation until that
+lookup's own squash lane lowers it, and its ``rn_res_ready`` is free.
+
 Restore
 ~~~~~~~
 
@@ -573,6 +593,8 @@ fill of e in f, translation of e                       allowed from cycle f+3 on
 restore of thread t in r, group of t accepted in r     the group is answered and counted; the restore wins
                                                        the map
 restore of t in r, groups of t offered in r+1, r+2     ignored, ``rn_ready[t]`` is low
+restore from checkpoint k in r, group of the same      the restore reads k as it was before that group
+thread accepted in r that takes checkpoint k
 committed restore in r, load of the same thread        the load's entry is in the restored map
 retiring in r
 retire and squash naming one entry in one cycle        both counts are lowered
