@@ -193,14 +193,14 @@ the pins in cycles a to b (b at least a+3):
 
 * the block's state takes its reset value at the edge that ends cycle a+2;
 * every ready output (``rn_ready``, ``rn_alloc_ok``, ``tp_ready``,
-  ``fl_ready``, ``rt_ready``, ``sq_ready``) is low in cycles a+3 to b+3;
+  ``fl_ready``, ``rt_ready``, ``sq_ready``) is low in cycles a+2 to b+3;
 * ``rn_ready``, ``tp_ready``, ``fl_ready``, ``rt_ready`` and ``sq_ready``
   are high from cycle b+4, and ``rn_alloc_ok`` from b+6 at the latest;
 * ``rn_alloc_wait`` is ignored up to cycle b+2;
 * every valid output is low from cycle a+3 until the first result of a
   transfer accepted after the reset.
 
-Transfers offered in cycles a to a+2 may or may not take effect before the
+Transfers offered in cycles a and a+1 may or may not take effect before the
 reset erases them. There is one clock domain, so the whole block resets
 together.
 

@@ -216,9 +216,11 @@ Reset
 Reset is synchronous, because the kit's scan flops have no asynchronous
 reset. ``rst_n`` is registered at the pin and passes through a second
 register stage in each region (west and port), whose output the units take
-as their reset. The resulting timing of the ready outputs and the reset
-state are given in the interface specification, section Reset and ready
-outputs.
+as their reset. The ready registers take the pin stage as well as their
+region's reset, so they fall in the cycle before the region reset acts and
+no transfer is accepted in a cycle whose state the reset erases. The
+resulting timing of the ready outputs and the reset state are given in the
+interface specification, section Reset and ready outputs.
 
 Scan
 ----

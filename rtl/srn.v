@@ -110,11 +110,12 @@ module srn #(parameter ENTRIES = 192) (
     rst_port <= rst_sync;
   end
 
-  // ready registers
+  // ready registers: the pin stage drops them one cycle before the region reset
+  // acts, so no transfer is taken in a cycle whose state the reset erases
   always @(posedge clk) begin
-    rt_ready <= ~rst_west;
-    sq_ready <= ~rst_west;
-    tp_ready <= ~rst_port;
+    rt_ready <= ~(rst_sync | rst_west);
+    sq_ready <= ~(rst_sync | rst_west);
+    tp_ready <= ~(rst_sync | rst_port);
   end
 
   // west region nets
@@ -160,6 +161,7 @@ module srn #(parameter ENTRIES = 192) (
   srn_rename #(.ENTRIES(ENTRIES)) u_rename (
     .clk(clk),
     .rst(rst_west),
+    .rst_sync(rst_sync),
     .scan_en(scan_en),
     .rn_valid(rn_valid),
     .rn_thread(rn_thread),
@@ -309,6 +311,7 @@ module srn #(parameter ENTRIES = 192) (
   srn_fill #(.ENTRIES(ENTRIES)) u_fill (
     .clk(clk),
     .rst(rst_port),
+    .rst_sync(rst_sync),
     .scan_en(scan_en),
     .fl_valid(fl_valid),
     .fl_cancel(fl_cancel),

@@ -107,8 +107,8 @@ module srn_entry_state #(parameter ENTRIES = 192) (
   reg [8*LINES-1:0] squash_lower_lines;
   reg [8*LINES-1:0] squash_release_lines;
 
-  // No reset here: lanes taken in the first reset cycles are consumed while the
-  // state is still in reset, and rt_ready and sq_ready clear the lines after that.
+  // No reset here: lanes taken before rt_ready and sq_ready fall are consumed while
+  // the state is still in reset, and the low ready outputs clear the lines after that.
   always @(posedge retire_clock) begin
     retire_lower_lines <= lower_decoded[8*LINES-1:0];
     retire_release_lines <= release_decoded[8*LINES-1:0];

@@ -21,6 +21,7 @@
 module srn_fill #(parameter ENTRIES = 192) (
   input clk,
   input rst,
+  input rst_sync,
   input scan_en,
   input [1:0] fl_valid,
   input [1:0] fl_cancel,
@@ -63,7 +64,7 @@ module srn_fill #(parameter ENTRIES = 192) (
   localparam [2:0] FAULT_TS = 3'd4;
 
   always @(posedge clk) begin
-    fl_ready <= ~rst;
+    fl_ready <= ~(rst_sync | rst);
   end
 
   genvar b;

@@ -7,6 +7,7 @@
 module srn_rename #(parameter ENTRIES = 192) (
   input clk,
   input rst,
+  input rst_sync,
   input scan_en,
 
   // rename channel
@@ -82,7 +83,7 @@ module srn_rename #(parameter ENTRIES = 192) (
   genvar t;
   generate
     for (t = 0; t < 2; t = t + 1) begin : gen_ready
-      assign ready_next[t] = ~rst & ~(restore_now & (sq_restore_thread == t)) & ~(restore_pending & (restore_pending_thread == t));
+      assign ready_next[t] = ~rst_sync & ~rst & ~(restore_now & (sq_restore_thread == t)) & ~(restore_pending & (restore_pending_thread == t));
     end
   endgenerate
 

@@ -148,13 +148,15 @@ module srn_xcheck_tb;
     end
   end
 
-  // ready outputs through and after reset
+  // ready outputs through and after reset: the pin stage drives them low from a+2, a cycle
+  // before the state has reset, so they are judged from then whatever judge_from says
   int last_low;
   always @(negedge clk) begin
     last_low = reset_start + reset_cycles - 1;
-    if (cycle >= reset_start + judge_from && cycle <= last_low + 3 &&
+    if (cycle >= reset_start + 2 && cycle <= last_low + 3 &&
         {rn_ready, rn_alloc_ok, tp_ready, fl_ready, rt_ready, sq_ready} !== '0)
-      fail("a ready output is high during reset");
+      fail($sformatf("a ready output is not low during reset: rn_ready %b rn_alloc_ok %b tp %b fl %b rt %b sq %b",
+                     rn_ready, rn_alloc_ok, tp_ready, fl_ready, rt_ready, sq_ready));
     if (cycle >= last_low + 4 && {rn_ready, tp_ready, fl_ready, rt_ready, sq_ready} !== 6'b11_1111)
       fail($sformatf("ready outputs after reset: rn %b tp %b fl %b rt %b sq %b", rn_ready,
                      tp_ready, fl_ready, rt_ready, sq_ready));

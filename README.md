@@ -88,16 +88,13 @@ B1 the worst setup path at SS is revision B's limit check of port 1.
 Setup repair settled on more SLVT cells than in release 1.1, still far
 under the limit.
 
-Mutant 99 (the fill's input-valid register without its reset term) survives
-on every revision, and no legal input shows it. With `rst_n` low in cycles
-a to b, the fill accepts a transfer in a+2, when the region reset is
-already high. The mutant differs from the RTL only in cycle a+3, when reset
-is still high, and in that cycle every consumer of `input_valid` and
-`mark_valid` either resets or loads the same value in both designs. Only a
-one-cycle reset, which the interface forbids, shows it. The reset run now
-accepts fills in cycles a to a+2 and checks that none of them shows after
-the reset; [tb/README.rst](tb/README.rst) gives the argument cycle by
-cycle.
+Sign-off proves two of the control-logic mutants equivalent to the RTL, so
+no input can show them: mutant 95 sets a value that is already 1, and
+mutant 99 takes the reset term out of the fill's input-valid register.
+Every ready output is low from the cycle in which the region resets are
+first high, so the fill accepts nothing while its reset is high and the
+term never acts; [tb/README.rst](tb/README.rst) gives the argument cycle
+by cycle.
 
 Closed in run full11: function and the bench's figures, timing in both
 modes at every corner against sign-off's zero, clock skew, equivalence of
