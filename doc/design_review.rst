@@ -427,7 +427,7 @@ the plan.
      - minor
      - Groups are chosen where they reach the most registers not yet
        reached, and a group that the others make redundant is dropped.
-     - The stage's report: 49 groups, 1,323 cells
+     - The stage's report: 47 groups, 1,269 cells (run full12)
    * - 10
      - The CI check had no fixed count to hold and was not shown to fail;
        the plan did not say how the check treats a revision that uses

@@ -195,17 +195,17 @@ therefore needs each chain's length and order. The lengths come from the
 scan-stitch stage of ``make place`` for the base and from the ECO
 (build/eco/final/scan_chains.txt) for revision B, and the order is the one
 in the final netlist, which ``make scan-shift`` traces. At 192 entries the
-base's chains hold 669 or 670 flops, the 49 spare flops among them, and the
-eleven chains of 669 invert, while the five of 670 (3, 6, 9, 12 and 15) do
+base's chains hold 669 or 670 flops, the 47 spare flops among them, and the
+thirteen chains of 669 invert, while the three of 670 (5, 10 and 15) do
 not. Revision B puts each port's ``check_db`` into the chain of that port's
-``check_above_4g``, so chains 4 and 9 are one flop longer, chain 7 two and
-chain 8 three (670, 671, 671 and 672 flops), and chains 0 to 2, 5, 7, 9,
-10, 11, 13 and 14 invert. Revision B1 changes no chain.
+``check_above_4g``, so chains 5, 6, 8, 9 and 10 are one flop longer and
+chain 7 two (671, 670, 671, 670, 670 and 671 flops), and chains 0 to 5, 7
+and 10 to 14 invert. Revision B1 changes no chain.
 
 Spare cells
 -----------
 
-The base carries 49 groups of spare cells for fixes that must be made in
+The base carries 47 groups of spare cells for fixes that must be made in
 the metal and via layers alone. Every group holds the same 27 cells:
 three INVx1, a BUFx2, two each of NAND2x1, NOR2x1, NAND3x1 and NOR3x1, one
 each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO21x1, AO32x1, AND2x2, OR2x2,
@@ -219,7 +219,7 @@ region          groups  where
 ``port6``               pool macros
 ``fill0``,      1 each  at the fill lane's result and write registers
 ``fill1``
-``entry_state`` 24      over the entry state, every register within 25 um
+``entry_state`` 22      over the entry state, every register within 25 um
 ``free_list``   7       over the free list, every register within 15 um
 ``rename``      1       every rename register within 48 um
 ``config``      1       every configuration register within 34 um

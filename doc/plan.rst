@@ -231,9 +231,9 @@ After the floorplan all flops are swapped to the kit's scan flops. These
 have only a QN output, and the data is inverted at each flop of a chain.
 The chains are stitched by location after the first global placement. The
 placed block at 192 entries had 10,660 scan flops in twelve chains of 666
-and four of 667 (runs/scan_shift.rst). With the 49 spare flops (section
-Spare cells) it has 10,709, in eleven chains of 669 and five of 670 (run
-spare3).
+and four of 667 (runs/scan_shift.rst). With the 47 spare flops (section
+Spare cells) it has 10,707, in thirteen chains of 669 and three of 670 (run
+full12).
 
 Once the clock tree is built, each chain is put in clock-leaf order, so that
 neighbours share a leaf and a scan-in hold check sees no skew. A chain keeps
@@ -786,7 +786,9 @@ placement and before the scan stitch. It finds each region by query:
 In the first build with spares this gave 14 port groups, 2 fill groups,
 26 for the entry state, 7 for the free list and one each for the rename
 map and the configuration, 48 groups and 1,296 cells, 1.7% of the placed
-cells. Each group is packed into
+cells. The count follows the registers' placement: the base of run full12
+has 22 groups for the entry state, 47 groups and 1,269 cells in all. Each
+group is packed into
 four or five rows at its point on free, legal sites clear of macros, their
 halos and the taps, and its cells are fixed before detailed placement, so
 that no later stage moves them. The gate inputs are tied to the group's
@@ -861,7 +863,7 @@ new function, whatever structure synthesis gave the checks. The ECO feeds
 the checks ``~desc_s | cs_reserved_fault`` in place of ``~desc_s``, while
 ``pool_attr[36]`` (the entry's S bit) keeps the register's own output. The
 registers give QN only, so with ``x_n`` for a register's inverted output,
-each lane takes eight spares of its fill group:
+each lane takes up to eight spares of its fill group:
 
 ==========  ================================  =====================================
 spare       inputs                            output
@@ -880,8 +882,14 @@ The script finds the registers by name and the check-side loads of the S
 register's output by tracing forward from it. The scan input that the
 register's output also feeds, and any load that reaches only scan inputs,
 stay on the chain. A load whose fanout reaches only ``pool_attr[36]`` stays
-too, and every other load moves to the new net. The script stops if a load
-reaches both. Each lane takes its spares from its own fill group, then from
+too, and every other load moves to the new net. Synthesis may give the
+checks and ``pool_attr[36]`` one inverter of ``s_n``. Its loads that reach
+only the checks then take the AOI21's output, which is the same function
+of the other polarity, and the inverter keeps ``pool_attr[36]``. The INV
+spare is taken only for a lane whose checks load ``s_n`` itself, so on the
+base of run full12, where lane 0's checks read S through such an inverter,
+revision B1 takes 15 spares. The script stops if any other load reaches
+both. Each lane takes its spares from its own fill group, then from
 the other lane's, and never from a port's. The script then routes the
 changed nets, with the tie nets that lost pins, and the router may move
 other wires where it needs room. Should timing need it, repair also uses

@@ -174,7 +174,7 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 if {$misses == $misses_before_chains} { pass "scan: $scan_flops flops in [llength $lengths] chains of $lengths" }
 
 # Spare cells: groups by region, cells by kind, fixed, inputs tied, gate outputs open, the flop on clk
-set spare_groups {port0 2 port1 2 port2 2 port3 2 port4 2 port5 2 port6 2 fill0 1 fill1 1 entry_state 24
+set spare_groups {port0 2 port1 2 port2 2 port3 2 port4 2 port5 2 port6 2 fill0 1 fill1 1 entry_state 22
     free_list 7 rename 1 config 1}
 set misses_before $misses
 set kinds {}
