@@ -19,6 +19,13 @@ set clock_eco_hold_rounds 3
 # input's minimum delay lowered by this allowance (ps), so that those paths alone are repaired to the margin plus
 # the allowance; the reports at the end read the constraints as written.
 set clock_eco_input_hold_allowance 6
+# Paths into the register files read hold worse at sign-off than here too, by 2.5 ps at the worst pin in run
+# full12 (fill lane 0's pool_attr[2] into port 5's attribute macro, wdata_in[2]: 8.3 ps here, 5.8 ps at sign-off,
+# under the 6 ps that the plan keeps). The repair sees the hold uncertainty at the macros' clock pins raised by
+# this allowance (ps) over the functional constraints' 8 ps, so that the macro inputs alone go to the margin plus
+# the allowance.
+set clock_eco_macro_hold_allowance 3
+set hold_uncertainty 8
 # Slew and capacitance repair after the moves aims this share (%) under the limits: sign-off's extraction read the
 # scan enable's slowest edge 350 ps where the limit is 320
 set clock_eco_slew_margin 20
@@ -52,6 +59,18 @@ proc input_hold_allowance {allowance} {
     return [llength $inputs]
 }
 
+# Hold uncertainty at the macros' clock pins raised by the allowance; an allowance of 0 takes it off again
+proc macro_hold_allowance {allowance} {
+    set macros [get_cells -hierarchical * -filter "ref_name =~ fakeregfile*"]
+    set clock_pins [get_pins -of_objects $macros -filter "name =~ *clk"]
+    if {$allowance == 0} {
+        unset_clock_uncertainty -hold $clock_pins
+    } else {
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $allowance}] $clock_pins
+    }
+    return [llength $clock_pins]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set log [open $reports/clock_eco.txt w]
 extract_both round0
@@ -75,6 +94,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts $log "input hold allowance: [input_hold_allowance $clock_eco_input_hold_allowance] inputs at -$clock_eco_input_hold_allowance ps"
+puts $log "macro hold allowance: [macro_hold_allowance $clock_eco_macro_hold_allowance] clock pins at +$clock_eco_macro_hold_allowance ps"
 for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
     if {$round > 1} {
         set worst [get_property [find_timing_paths -path_delay min] slack]
@@ -151,6 +171,7 @@ for {set round 1} {$round <= $clock_eco_hold_rounds} {incr round} {
 }
 
 input_hold_allowance 0
+macro_hold_allowance 0
 foreach inst $port_cells_held { $inst setDoNotTouch 0 }
 
 # With nothing changed the router still writes its violation report, on the wiring as it came
