@@ -30,19 +30,24 @@ are longer in revision B (see Scan).
 Revision B1 is revision B's routed database with one more change, made in
 the metal and via layers alone: in compatibility and 64-bit mode a CS load
 of a code descriptor with both L and D/B set faults with #GP (interface
-specification, section Reserved code segment in IA-32e mode). It takes 16
+specification, section Reserved code segment in IA-32e mode). It takes 15
 spare cells of the base's two fill groups (see Spare cells) and adds,
 moves, resizes or removes no cell, so its masks differ from revision B's
 in the metal and via layers only. Its pins, outline, clock tree, grid and
 scan chains are revision B's.
 
-Release 1.2 is commit 8340e55, with the spare cells and revision B1.
-``make signoff`` from a clean clone of its flow (commit 2795a34, run
-full11) and sign-off's release runs on the three revisions (run rel12)
-passed. Release 1.1 is commit 58a234b (base and revision B without spares,
-run rel11), and release 1.0 is commit 117fbbf (run rel10). Figures in
-this document are release 1.1's (run full7) unless a run of release 1.2
-(full11, rel12) or another run is named.
+Every ready output is low from cycle a+2 of a reset (interface
+specification, section Reset and ready outputs). That change reached all
+three revisions after release 1.2, so the base was laid out again and
+revisions B and B1 made again on it by their ECO scripts, and
+``make signoff`` from a clean clone of commit 686800b passed on all three
+(run full14). The die is 0.432 um narrower than release 1.2's, because the
+floorplan sizes the core from the synthesized area, so the views of release
+1.2 do not serve these layouts. Release 1.2 is commit 8340e55 (runs full11
+and rel12), release 1.1 is commit 58a234b (base and revision B without
+spares, run rel11), and release 1.0 is commit 117fbbf (run rel10); no
+release run has been made on run full14's layouts. Figures in this document
+are run full14's unless another run is named.
 
 Views
 -----
@@ -120,19 +125,19 @@ Clock and reset
 arrival at the block's registers. To balance the block's registers with
 the core's, the chip's clock tree delivers ``clk`` at the pin earlier by the
 block's insertion delay, the mean arrival at the registers: 269 ps at SS,
-203 ps at TT and 166 ps at FF in release 1.2, the same to 0.1 ps in all
-three revisions (run full11; 283, 211 and 171 ps in release 1.1, run
+203 ps at TT and 166 ps at FF, the same to 0.1 ps in all three revisions
+(run full14, as in release 1.2; 283, 211 and 171 ps in release 1.1, run
 full7, and 212 ps at TT in release 1.0).
 The Liberty views' clock arcs include it.
 
-The next level should time hold into and out of the block with the
-block's own views, one corner at a time. Inside the block, hold at FF keeps
-at least 6 ps beyond the 8 ps uncertainty of the specification (+6.09 ps
-in the base and +6.1 ps in revisions B and B1 in release 1.2, run full11;
-+6.7 ps in release 1.1 and +7.8 ps in release 1.0), because flat
-timing at the next level reads hold inside a block 4 to 6 ps worse than
-the block alone. The next level should assume no more
-hold slack than that at the block's registers.
+The next level should time hold into and out of the block with the block's
+own views, one corner at a time. Inside the block, hold at FF keeps at
+least 6 ps beyond the 8 ps uncertainty of the specification (+6.71 ps in
+the base and +6.72 ps in revisions B and B1, run full14; +6.09 to +6.11 ps
+in release 1.2, +6.7 ps in release 1.1 and +7.8 ps in release 1.0), because
+flat timing at the next level reads hold inside a block 4 to 6 ps worse
+than the block alone. The next level should assume no more hold slack than
+that at the block's registers.
 
 ``rst_n`` is active low and synchronous to ``clk``. It must be low for at
 least four cycles, and it has the 520 ps budget. The whole block resets
@@ -212,18 +217,18 @@ each of AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO21x1, AO32x1, AND2x2, OR2x2,
 XOR2x1 and XNOR2x1, two AO22x1, an SDFHx1, a TIELOx1 and a TIEHIx1. The
 gates of the port groups are SLVT, all others RVT.
 
-==============  ======  =====================================================
-region          groups  where
-==============  ======  =====================================================
-``port0`` to    2 each  at the port's ``result_limit`` register, beside its
-``port6``               pool macros
-``fill0``,      1 each  at the fill lane's result and write registers
+================  ======  =====================================================
+region            groups  where
+================  ======  =====================================================
+``port0`` to      2 each  at the port's ``result_limit`` register, beside its
+``port6``                 pool macros
+``fill0``,        1 each  at the fill lane's result and write registers
 ``fill1``
-``entry_state`` 22      over the entry state, every register within 25 um
-``free_list``   7       over the free list, every register within 15 um
-``rename``      1       every rename register within 48 um
-``config``      1       every configuration register within 34 um
-==============  ======  =====================================================
+``entry_state``   22      over the entry state, every register within 25 um
+``free_list``     7       over the free list, every register within 15 um
+``rename``        1       every rename register within 48 um
+``config``        1       every configuration register within 34 um
+================  ======  =====================================================
 
 Instances are named ``spare_<region>_<group>_<kind>_<n>`` (for example
 ``spare_port3_1_nand3_0``), and the group's flop and ties are

@@ -405,19 +405,24 @@ drawn by sign-off were caught at 30 of 30 over all modules and 19 of 20 in
 control logic (the one survivor acts only in the reset window that the
 interface specification leaves open).
 
-The outline is fixed with the freeze, from the 56% starting utilization at
-about 5:1, with the core height rounded so that the macro columns land on
-the M4 track grid.
+The floorplan sizes the outline from the synthesized area, at the 56%
+starting utilization and about 5:1, with the core height rounded so that
+the macro columns land on the M4 track grid. At the freeze that gave the
+outline below, whose area joins the specification's limits as the goal
+``die_area_um2`` at most 31,812 um2. The ready registers' change after the
+freeze (interface specification, section Reset and ready outputs) took
+the core 0.432 um narrower, at the same height (run full14).
 
-=========  =====================  ===========
-           width x height (um)    area (um2)
-=========  =====================  ===========
-die        392.742 x 81.000       31,812
-core       390.582 x 78.840       30,793
-=========  =====================  ===========
+=========  =====================  ===========  =====================  ===========
+           at the freeze                       run full14
+---------  ----------------------------------  ----------------------------------
+           width x height (um)    area (um2)   width x height (um)    area (um2)
+=========  =====================  ===========  =====================  ===========
+die        392.742 x 81.000       31,812       392.310 x 81.000       31,777
+core       390.582 x 78.840       30,793       390.150 x 78.840       30,759
+=========  =====================  ===========  =====================  ===========
 
-The die is 4.85:1. Its area joins the specification's limits as the goal
-``die_area_um2`` at most 31,812 um2.
+The die is 4.84:1.
 
 Sizes and margins
 -----------------
@@ -527,9 +532,19 @@ ends. The clock ECO therefore repairs with every data input's minimum
 input delay lowered by 6 ps, so that input paths alone go to 14 ps on its
 extraction (runs/hold_inputs.rst). A 12 ps margin at every end had cost
 three times the cells and did not route clean. With the allowance, the
-whole sign-off of run full11 read hold at FF +6.09 ps on the base, +6.10
-on revision B and +6.11 on revision B1, the worst end no longer an input
-path but fill lane 1's pool register into port 5's base register file.
+whole sign-off of run full11 read hold at FF +6.09 ps on the base, the
+worst end no longer an input path but fill lane 1's pool register into
+port 5's base register file.
+
+The register files' inputs need more as well. Sign-off read the worst of
+them 2.5 ps worse than the clock ECO's extraction on the base of run
+ready1 (fill lane 0's ``pool_attr[2]`` into port 5's attribute macro, +5.8
+against +8.3 ps). The clock ECO therefore also repairs with the hold
+uncertainty at the macros' clock pins raised from 8 to 11 ps, which took 35
+more cells (runs/hold_macros.rst). The whole sign-off of run full14 then
+read hold at FF +6.71 ps on the base and +6.72 ps on revisions B and B1,
+the worst end port 0's ``read_address[22]`` register into the scan input
+of an entry-state register.
 
 Three more measures keep the repair to what the ends need. An input port's
 min delay of 0 counts from the reference register's early arrival, while

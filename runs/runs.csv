@@ -84,3 +84,14 @@ rel12_srn,release,59.7,0,6.1,0,0,,8340e55,signoff --release on srn: SIGNOFF PASS
 rel12_srn_b1,release,48.8,0,6.1,0,0,,8340e55,signoff --release on srn_b1: SIGNOFF PASS (30 passed incl. frozen); cell_changes 0; 73 min; runs/release_1_2.rst
 rel12_srn_eco,release,48.8,0,6.1,0,0,,8340e55,signoff --release on srn_eco: SIGNOFF PASS (30 passed incl. frozen); eco_instances 70; 77 min; runs/release_1_2.rst
 ci14,ci,,,,,,,8340e55,.ci/run from a clean clone with an empty HOME on 15 cores: exit 0 in 42 min, beside revision B's release run for its first 12 min
+ready1,final,45.9,0,8.1,,0,,uncommitted,working build of the RTL of f230bda with the ready registers on the pin stage; flow's own extraction; revision B1's ECO stopped on an inverter of s_n shared by the checks and the S bit; floorplan check 40 misses (22 entry-state spare groups placed, 24 in its table); both fixed in 2504328
+ready1_timing,timing,51.6,0,5.8,,,,2504328,signoff --only timing on ready1's base and revision B: all timing checks PASS; hold at FF +5.8 ps on both at port 5's attribute macro wdata_in[2] (flow +8.3); setup SS +51.6 and +34.2 ps; runs/hold_macros.rst
+ready2_timing,timing,49.1,0,6.71,,,,686800b,clock ECO with 3 ps more hold uncertainty at the macro clock pins: 672 buffers (637); signoff --only slack: hold at FF +6.71 (base) and +6.72 (B); setup SS +49.1 and +34.2 ps; runs/hold_macros.rst
+full12,signoff,,,,,,,2504328,make signoff from a clean clone started 05:55 and stopped at 06:12 in its sign-off runs once ready1's timing showed hold at FF under the plan's 6 ps; no verdict
+full13,signoff,,,,,,,686800b,make signoff THREADS=8 from a clean clone started 06:13: srn SIGNOFF PASS (28) and srn_b1 SIGNOFF PASS (29) with their project checks by 06:58; cut off during srn_eco's sign-off when the machine was shut down at about 07:27; build folder and reports lost; run again as full14
+ci15,ci,,,,,,,686800b,.ci/run from a clean clone with an empty HOME on 15 cores: exit 0 in 23 min beside run full13's sign-off of the base and revision B1
+views13,views,,,,,,,686800b,make views-all THREADS=8 on layouts byte-equal to run full13's: GDS LEF Liberty netlist SPEF per corner and SDC of the three revisions in 3 min; six SDC read-backs clean; LEF equal across revisions (die 392.31 x 81)
+full14_signoff_base,signoff,49.1,0,6.71,0,0,,686800b,make signoff THREADS=8 from a clean clone on a new machine: srn SIGNOFF PASS (28 passed); placed 80978 incl. 1269 spares; hold at FF +6.711 ps; own checks PASS; runs/signoff_full14.rst
+full14_signoff_b1,signoff,34.2,0,6.72,0,0,,686800b,same make signoff: srn_b1 SIGNOFF PASS (29 passed incl. frozen); cell_changes 0; 15 spares taken; nets_rerouted 36; hold at FF +6.718 ps; own checks PASS
+full14_signoff_eco,signoff,34.2,0,6.72,0,0,,686800b,same make signoff (81 min for all three): srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; nets_rerouted 270; hold at FF +6.718 ps; own checks PASS; runs/signoff_full14.rst
+views14,views,,,,,,,686800b,make final eco eco-b1 then make views-all THREADS=8 in the main checkout: final databases byte-equal to run full14's; GDS LEF Liberty netlist SPEF per corner and SDC of the three revisions in 3 min; six SDC read-backs clean; LEF equal across revisions (die 392.31 x 81); picture doc/layout.png of this base

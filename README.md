@@ -22,71 +22,75 @@ load of a code descriptor with both L and D/B set faults with #GP. All
 three come from one checkout: `make signoff` builds the base to GDS, makes
 revision B and then revision B1 by their ECO scripts, and signs off each.
 
-The base of this work carries 49 groups of spare cells, 1,323 cells, for
+The base of this work carries 47 groups of spare cells, 1,269 cells, for
 fixes in the metal and via layers (plan, section Spare cells;
 [runs/spare_cells.rst](runs/spare_cells.rst)). They are left out of the
-size figure below. Revision B's change was made again, in a scratch run,
-from the port spares alone, with no cell added, moved or resized
-([runs/spare_trial.rst](runs/spare_trial.rst)).
+size figure below. Revision B's change was made again, in a scratch run
+on an earlier base (run spare3, commit 4a2b2a5), from the port spares
+alone, with no cell added, moved or resized
+([runs/spare_trial.rst](runs/spare_trial.rst)); `make spare-trial` runs it
+and is not part of CI or `make signoff`.
 
-**Release 1.2 is commit 8340e55** (run `rel12`,
-[runs/release_1_2.rst](runs/release_1_2.rst)): sign-off's release runs,
-which allow nothing open and compare every main figure with the record,
-ended SIGNOFF PASS on `srn` (29 checks), `srn_eco` and `srn_b1` (30
-checks each, the frozen check included). Its
-flow is that of commit 2795a34, whose `make signoff` from a clean clone
-(run `full11`, [runs/signoff_full11.rst](runs/signoff_full11.rst), 171
-minutes) ended SIGNOFF PASS on `srn` (28 checks), `srn_eco` and `srn_b1`
-(29 checks each, the frozen check included), with every project check
-passing, and wrote the record runs/signoff.csv. Nothing is pending: the
-block's 6 ps hold margin at FF is kept on all three revisions (+6.09,
-+6.10 and +6.11 ps), and signoff/pending is removed. The table gives run
-full11's figures, which the release runs read again unchanged, with
-release 1.1's (run full7, commit 4fc280e) in brackets where they moved.
-The layout picture shows full11's base.
+Every ready output is low from cycle a+2 of a reset, so no transfer is
+accepted in a cycle whose state the reset erases (interface specification,
+section Reset and ready outputs). That changed the RTL of all three
+revisions, so the base was laid out again and revisions B and B1 made
+again on it by their ECO scripts. The figures come from commit 686800b,
+whose `make signoff` from a clean clone (run `full14`,
+[runs/signoff_full14.rst](runs/signoff_full14.rst), 81 minutes)
+ended SIGNOFF PASS on `srn` (28 checks), `srn_eco` and `srn_b1` (29
+checks each, the frozen check included), with every project check
+passing, and wrote the record runs/signoff.csv. Nothing is pending. The
+table gives run full14's figures, with release 1.2's (run full11) in
+brackets where they moved. The layout picture shows full14's base. The
+hand-off views of the three revisions were built from the same layouts
+(run views14, `make views-all`, 3 minutes, in a build whose final
+databases are byte for byte equal to run full14's): every SDC reads back cleanly
+and the LEF is equal across the revisions. No release run has been made
+on these layouts.
 
-Previous releases: **release 1.1 is commit 58a234b** (base and revision
-B, without spare cells, signed off with release runs, run `rel11`,
-[runs/release_1_1.rst](runs/release_1_1.rst)); release 1.0 is commit
-117fbbf. Their layouts are replaced by release 1.2's, with spares.
+Releases: **release 1.2 is commit 8340e55** (run `rel12`,
+[runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 is commit
+58a234b (run `rel11`) and release 1.0 is commit 117fbbf. All three
+predate the change of the ready outputs above, and their layouts are
+replaced by run full14's. The die is 0.432 um narrower than release 1.2's,
+because the floorplan sizes the core from the synthesized area.
 
 | target | specification | base | revision B | revision B1 |
 |---|---|---|---|---|
-| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +59.7 ps at SS (estimate), +154.8 at TT, +206.6 at FF (+44.3, +141.9, +196.6); TNS 0 | setup slack +48.8 ps at SS (estimate), +154.6 at TT, +206.1 at FF (+44.1, +141.7, +197.1); TNS 0 | setup slack +48.8 ps at SS (estimate), +154.5 at TT, +206.0 at FF; TNS 0 |
-| hold | 8 ps uncertainty, SS and FF; the plan keeps 6 ps more at FF | hold slack +24.3 ps at SS, +13.8 at TT, +6.09 at FF (estimate) (+22.3, +13.0, +6.7) | hold slack +24.3 ps at SS, +13.8 at TT, +6.10 at FF (estimate) (+22.2, +13.0, +6.7) | hold slack +24.3 ps at SS, +13.8 at TT, +6.11 at FF (estimate) |
-| shift mode | 10 ns, scan_en held 1 | setup slack +8.07 ns (+8.23), hold as above | setup slack +8.07 ns (+8.23), hold as above | setup slack +8.07 ns, hold as above |
+| clock, functional mode | 952 ps at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | setup slack +49.1 ps at SS (estimate), +150.5 at TT, +200.6 at FF (+59.7, +154.8, +206.6); TNS 0 | setup slack +34.2 ps at SS (estimate), +150.0 at TT, +200.8 at FF (+48.8, +154.6, +206.1); TNS 0 | setup slack +34.2 ps at SS (estimate), +149.4 at TT, +200.7 at FF (+48.8, +154.5, +206.0); TNS 0 |
+| hold | 8 ps uncertainty, SS and FF; the plan keeps 6 ps more at FF | hold slack +17.2 ps at SS, +13.8 at TT, +6.71 at FF (estimate) (+24.3, +13.8, +6.09) | hold slack +18.7 ps at SS, +13.8 at TT, +6.72 at FF (estimate) (+24.3, +13.8, +6.10) | hold slack +19.3 ps at SS, +13.8 at TT, +6.72 at FF (estimate) (+24.3, +13.8, +6.11) |
+| shift mode | 10 ns, scan_en held 1 | setup slack +7.83 ns (+8.07), hold as above | setup slack +7.83 ns (+8.07), hold as above | setup slack +7.83 ns (+8.07), hold as above |
 | port budgets | 380, 430, 475, 520 ps by interface | met in every mode and corner (sdc, slack) | met in every mode and corner | met in every mode and corner |
 | sustained rates | 8 lookups, 2 allocations, 2 fills, 7 translations a cycle | 8.00, 2.00, 2.00, 7.00 (bench `workload`) | 8.00, 2.00, 2.00, 7.00 | 8.00, 2.00, 2.00, 7.00; the reserved-CS vectors on both fill lanes |
 | translation latency | at most 5 cycles | 5 | 5 | 5 |
-| size | about 80,000 placed instances, 30 macros | 79,483 placed cells and 1,323 spare cells, 80,806 in all (78,899 in 1.1, without spares; fill and taps left out); 67,642 synthesized cells; 30 macros | 79,553 placed cells (70 added, none moved; 78,969) and the same 1,323 spares; 67,229 synthesized cells from the patched RTL | 79,553 placed cells and the same 1,323 spares, 16 of them taken; 68,457 synthesized cells from the patched RTL |
-| outline | locked: die at most 31,813 um2 | die 392.742 x 81.0 um (31,812 um2), core 390.582 x 78.84 um | the same (frozen check) | the same (frozen check) |
+| size | about 80,000 placed instances, 30 macros | 79,709 placed cells and 1,269 spare cells, 80,978 in all (79,483 and 1,323, 80,806; fill and taps left out); 67,461 synthesized cells (67,642); 30 macros | 79,779 placed cells (70 added, none moved; 79,553) and the same 1,269 spares; 67,990 synthesized cells from the patched RTL (67,229) | 79,779 placed cells and the same 1,269 spares, 15 of them taken (16); 66,943 synthesized cells from the patched RTL (68,457) |
+| outline | locked: die at most 31,813 um2 | die 392.31 x 81.0 um (31,777 um2), core 390.15 x 78.84 um (392.742 x 81.0, 31,812 um2) | the same (frozen check) | the same (frozen check) |
 | routing layers | signals on M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; wires or vias changed on M2 to M7 and V1 to V6 |
-| SLVT share | at most 28% of cells | 12.3% of 82,363 cells after placement (8.1%) | the same placement, 7 SLVT cells added | the same cells |
-| static IR drop | at most 3% per rail | VDD 2.02%, VSS 2.17% (15.2 mV) (estimate) (2.02%, 2.19%) | VDD 2.02%, VSS 2.18% (15.2 mV) (estimate) (2.02%, 2.20%) | VDD 2.02%, VSS 2.18% (15.3 mV) (estimate) |
-| clock skew at the flops | at most 30 ps | 22.6 ps (23.6) | 22.6 ps (23.6); the tree unchanged but for the 7 new sinks | 22.7 ps; the tree unchanged |
-| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 11.6 ps of the mean (12.2) | within 11.6 ps of the mean (12.2) | within 11.6 ps of the mean |
-| clock | slew at most 60 ps at TT | 31.1 ps (30.6); latency 269 ps at SS (283) | 31.1 ps (30.6); latency 269 ps at SS | 31.1 ps; latency 269 ps at SS |
-| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 41,160 stock markers; LVS clean | DRC 0 beyond the 41,179 stock markers; LVS clean; macros and grid unchanged (own check) | DRC 0 beyond the 41,214 stock markers; LVS clean; macros and grid unchanged (own check) |
+| SLVT share | at most 28% of cells | 7.0% of 82,556 cells after placement (12.3%), 8.2% of the 80,978 placed cells at the end | the same placement, 7 SLVT cells added | the same cells |
+| static IR drop | at most 3% per rail | VDD 2.20% (15.4 mV), VSS 2.08% (estimate) (2.02%, 2.17%) | VDD 2.20%, VSS 2.09% (estimate) (2.02%, 2.18%) | VDD 2.20% (15.4 mV), VSS 2.09% (estimate) (2.02%, 2.18%) |
+| clock skew at the flops | at most 30 ps | 22.4 ps (22.6) | 22.4 ps (22.6); the tree unchanged but for the 7 new sinks | 22.3 ps (22.7); the tree unchanged |
+| port registers | within 5% of the period of the mean arrival (47.6 ps) | within 11.0 ps of the mean (11.6) | within 11.0 ps of the mean (11.6) | within 11.1 ps of the mean (11.6) |
+| clock | slew at most 60 ps at TT | 27.3 ps (31.1); latency 269 ps at SS | 27.9 ps (31.1); latency 269 ps at SS | 27.9 ps (31.1); latency 269 ps at SS |
+| DRC, LVS | no class beyond a stock block's; no error | DRC 0 beyond the 41,234 stock markers; LVS clean | DRC 0 beyond the 41,267 stock markers; LVS clean; macros and grid unchanged (own check) | DRC 0 beyond the 41,287 stock markers; LVS clean; macros and grid unchanged (own check) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants | 85% of 30, 70% of 20 in control logic | 100%, 95% | 100%, 95% | 100%, 95% |
-| power | (reported) | 273.2 mW at TT on the workload (273.1), 246.7 mW in the macros (estimate) | 273.3 mW at TT on the workload (273.2), 246.7 mW in the macros (estimate) | 273.3 mW at TT on the workload, 246.7 mW in the macros (estimate) |
-| ECO | B: at most 200 instances added or moved; macros, pins, clock tree, grid frozen. B1: no cell added, moved, resized or removed | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; 277 nets routed again; worst setup path at SS is its limit check of port 1 (+48.8 ps) | 0 cells added, moved, resized or removed; 16 spare cells rewired; 36 nets routed again; frozen: base layers, ports, pins, pin order, outline and clock tree unchanged; worst setup through the new logic +146.7 ps at SS and hold +84.9 ps at FF by the ECO's own extraction |
+| mutants | 85% of 30, 70% of 20 in control logic | 100%, 100% (100%, 95%) | 100%, 100% (100%, 95%) | 100%, 100% (100%, 95%) |
+| power | (reported) | 273.7 mW at TT on the workload (273.2), 246.7 mW in the macros (estimate) | 273.8 mW at TT on the workload (273.3), 246.7 mW in the macros (estimate) | 273.8 mW at TT on the workload (273.3), 246.7 mW in the macros (estimate) |
+| ECO | B: at most 200 instances added or moved; macros, pins, clock tree, grid frozen. B1: no cell added, moved, resized or removed | (base) | 70 instances added, 0 moved, 0 resized, 0 removed; 270 nets routed again; worst setup path at SS is its limit check of port 4 (+34.2 ps) | 0 cells added, moved, resized or removed; 15 spare cells rewired; 36 nets routed again; frozen: base layers, ports, pins, pin order, outline and clock tree unchanged; worst setup through the new logic +212.8 ps at SS and hold +96.1 ps at FF by the ECO's own extraction |
 
 Figures marked as estimates rest on the register files' typical-only timing
 view (derated by 10%, twice the cells' 5%) and on the specification's 2.5
 and 1.5 mW per macro: setup at SS and hold at FF run through the macros,
 and power and drop take the macros' power from the specification.
 
-Against run full9, hold rose at every corner: the clock ECO now repairs
-input paths with 6 ps more than the other ends (plan, section Hold margin;
-runs/hold_inputs.rst), which takes 941 hold cells where there were 320 and
-is the 621 placed instances that the base gained. The worst end at FF is
-fill lane 1's pool register into port 5's base register file, +6.09 ps,
-an estimate since the macro's view is typical only; it keeps the block's
-6 ps margin for the next level with 0.09 ps to spare. On revisions B and
-B1 the worst setup path at SS is revision B's limit check of port 1.
-Setup repair settled on more SLVT cells than in release 1.1, still far
-under the limit.
+The clock ECO repairs input paths with 6 ps more than the other ends and
+the register files' inputs with 3 ps more (plan, section Hold margin;
+[runs/hold_inputs.rst](runs/hold_inputs.rst),
+[runs/hold_macros.rst](runs/hold_macros.rst)). The worst hold end at FF
+is port 0's `read_address[22]` into the scan input of an entry-state
+register, +6.71 ps, so hold keeps the block's 6 ps margin for the next
+level on all three revisions. On revisions B and B1 the worst setup path
+at SS is revision B's limit check of port 4 (+34.2 ps).
 
 Sign-off proves two of the control-logic mutants equivalent to the RTL, so
 no input can show them: mutant 95 sets a value that is already 1, and
@@ -96,7 +100,7 @@ first high, so the fill accepts nothing while its reset is high and the
 term never acts; [tb/README.rst](tb/README.rst) gives the argument cycle
 by cycle.
 
-Closed in run full11: function and the bench's figures, timing in both
+Closed in run full14: function and the bench's figures, timing in both
 modes at every corner against sign-off's zero, clock skew, equivalence of
 the synthesized and the routed netlist with the RTL, structure, crossings,
 placement, routing, DRC, LVS, power and static drop, and the project's own
@@ -108,15 +112,17 @@ kind by the floorplan check in CI, and the design review of their plan and
 of revision B1's method is in [doc/design_review.rst](doc/design_review.rst).
 
 Open: nothing that a check judges. Weaknesses that remain without a failing
-check: the spare flops share the ungated register leaves instead of a leaf
-of their own, since two forms of an own leaf failed (plan, section Spare
-cells); the reaches of the west regions rest on the 10th percentile of
-their ends' slack, so a fix on the tightest tenth of those paths finds no
-spare that serves it; sign-off's DRC deck runs on a part of the die's
-windows, as it draws them; the rtl item rests some compare points on random
-cycles rather than proof; mutant 99 survives, as above; global routing ends
-over the capacity that it keeps for detailed routing on some gcell edges,
-and detailed routing ends with no violation.
+check: hold at FF keeps the 6 ps margin by 0.7 ps, on allowances that rest
+on one measured end each; the spare flops share the ungated register
+leaves instead of a leaf of their own, since two forms of an own leaf
+failed (plan, section Spare cells); the reaches of the west regions rest on
+the 10th percentile of their ends' slack, so a fix on the tightest tenth of
+those paths finds no spare that serves it; the spare-cell trial of
+revision B's change was not repeated on this base; sign-off's DRC deck
+runs on a part of the die's windows, as it draws them; the rtl item rests
+some compare points on random cycles rather than proof; global routing
+ends over the capacity that it keeps for detailed routing on some gcell
+edges, and detailed routing ends with no violation.
 
 ## Documents
 
@@ -186,14 +192,15 @@ check, the equivalence proof against the patched RTL and the scan shift.
 It then makes revision B1 by its metal-only ECO on revision B and runs
 the same checks on it, with sign-off's frozen check.
 `.ci/run` installs what it needs and calls it; a run from a clean clone of
-commit 4a2b2a5 took 42 minutes on 15 cores, beside a sign-off run (run
-ci13); from a clean clone of commit 8340e55 it passed in 42 minutes (run
-ci14), and CI's own run on the landing of commit 2795a34 took 18 minutes.
-`make signoff` runs outside CI; from a clean checkout it took 171 minutes for
-the three revisions (run full11): 10 minutes to build them to GDS, then the
-base and revision B1 side by side and revision B after them. The release
-runs (`signoff run CONFIG --release`) are whole runs too: 68 to 77 minutes
-each at four jobs, two at a time, for release 1.2 (run rel12).
+commit 686800b passed in 23 minutes on 15 cores, beside two sign-off runs
+(run ci15); from a clean clone of commit 8340e55 it passed in 42 minutes
+(run ci14).
+`make signoff` runs outside CI; from a clean checkout of commit 686800b it
+took 81 minutes for the three revisions (run full14): 4 minutes to build
+them to GDS, then the base and revision B1 side by side and revision B
+after them. The release runs (`signoff run CONFIG --release`) are whole
+runs too: 68 to 77 minutes each at four jobs, two at a time, for release
+1.2 (run rel12).
 
 `build/` is the build area. On a workstation it is best a link to a cache
 folder, so that a clean clone starts empty.
