@@ -95,3 +95,4 @@ full14_signoff_base,signoff,49.1,0,6.71,0,0,,686800b,make signoff THREADS=8 from
 full14_signoff_b1,signoff,34.2,0,6.72,0,0,,686800b,same make signoff: srn_b1 SIGNOFF PASS (29 passed incl. frozen); cell_changes 0; 15 spares taken; nets_rerouted 36; hold at FF +6.718 ps; own checks PASS
 full14_signoff_eco,signoff,34.2,0,6.72,0,0,,686800b,same make signoff (81 min for all three): srn_eco SIGNOFF PASS (29 passed incl. frozen); eco_instances 70; nets_rerouted 270; hold at FF +6.718 ps; own checks PASS; runs/signoff_full14.rst
 views14,views,,,,,,,686800b,make final eco eco-b1 then make views-all THREADS=8 in the main checkout: final databases byte-equal to run full14's; GDS LEF Liberty netlist SPEF per corner and SDC of the three revisions in 3 min; six SDC read-backs clean; LEF equal across revisions (die 392.31 x 81); picture doc/layout.png of this base
+ci16,ci,,,,,,,13ebf42,.ci/run from a clean clone with an empty HOME on 15 cores: exit 0 in 19 min, alone on the machine

@@ -192,9 +192,8 @@ check, the equivalence proof against the patched RTL and the scan shift.
 It then makes revision B1 by its metal-only ECO on revision B and runs
 the same checks on it, with sign-off's frozen check.
 `.ci/run` installs what it needs and calls it; a run from a clean clone of
-commit 686800b passed in 23 minutes on 15 cores, beside two sign-off runs
-(run ci15); from a clean clone of commit 8340e55 it passed in 42 minutes
-(run ci14).
+commit 13ebf42 passed in 19 minutes on 15 cores (run ci16), and one of
+commit 686800b in 23 minutes beside two sign-off runs (run ci15).
 `make signoff` runs outside CI; from a clean checkout of commit 686800b it
 took 81 minutes for the three revisions (run full14): 4 minutes to build
 them to GDS, then the base and revision B1 side by side and revision B
